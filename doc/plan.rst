@@ -1,0 +1,82 @@
+Trieste-EQ implementation plan
+==============================
+
+Trieste-EQ is one subcarrier slice of a 2x2 adaptive polarization equalizer
+for a 400G coherent DSP, which instantiates 16 of them. It takes 8 samples of
+each polarization per 1.0 GHz cycle (two samples per symbol), filters them in
+eight identical tiles, and hands 4 symbols of each polarization per cycle to
+carrier recovery. We build it in ASAP7 with OpenROAD-flow-scripts and our own
+Tcl hooks, as two hardened levels. The ports, registers and arithmetic are in
+the Trieste-EQ interface specification. This note covers the structure, the
+floorplan, the clocks and the budgets that follow from them.
+
+Levels
+------
+
+=======  ==============  =========================  ==========  ===============
+level    module          sign-off configuration     instances   planned cells
+=======  ==============  =========================  ==========  ===============
+top      ``trieste_eq``  ``signoff/trieste_eq.toml``  1         12,000 of its own
+tile     ``eq_tile``     ``signoff/eq_tile.toml``     8         24,000 each
+=======  ==============  =========================  ==========  ===============
+
+The tile is hardened first. Its abstract LEF and its Liberty views for the
+slow and fast corners feed the top, which places the eight copies in one
+orientation.
+
+Data flow
+---------
+
+- The west edge registers ``in_data`` and ``in_valid``. The top keeps the last
+  ``TAPS-1`` samples of each polarization from the last valid cycle.
+- A feeder for each lane builds the two ``12*TAPS``-bit windows and drives
+  both tiles of the lane. The 960 tile window inputs are 480 feeder flops at
+  ``TAPS`` = 5, each with a fanout of two tiles.
+- Each tile filters, computes its error and updates its own taps. Its output
+  is registered inside the tile and again in the top's output register next
+  to the notch edges.
+- Input to output takes 8 cycles: input register, feeder, tile window, three
+  datapath stages, tile output, top output.
+- The control block on ``clk`` owns the coefficient bus, the sequencer and the
+  register file. The AHB-Lite slave on ``hclk`` reaches it through one
+  request and acknowledge crossing.
+
+Tile pipeline
+-------------
+
+The stage table of the interface specification fixes the loop delay at 12
+cycles from the window register to the first M1 products that use the
+updated taps. The requirement allows 15, so three stages remain for timing
+fixes. The window is delayed 8 cycles inside the tile so that each gradient
+pairs the error with the samples that made it.
+
+Memories
+--------
+
+The three ``fakeram_256x64`` capture memories each take 64 bits of the input
+bus. The two ``fakeram7_128x64`` coefficient memories hold 256 words: four
+snapshots of eight tiles at ``WPT`` words each and the startup set. At
+``TAPS`` = 5 that is 204 words, at 6 it is 238. ``TAPS`` = 7 would need
+17,136 bits against 16,384, so the parameter is bounded to 3 to 6.
+
+Clocks and resets
+-----------------
+
+========  =======  =======  ==================  ======================
+clock     func     shift    uncertainty         source
+========  =======  =======  ==================  ======================
+``clk``   1.0 ns   10 ns    30 ps setup, 8 ps   south edge, middle
+``hclk``  2.5 ns   10 ns    75 ps setup, 8 ps   south edge
+========  =======  =======  ==================  ======================
+
+The clocks are asynchronous. Crossing paths carry a maximum delay of one
+compute period with the hold check cut, because the receiving side samples
+held data only after a two-flop synchronizer has passed the request. Both
+edges of ``rst_n`` are synchronized, so the compute domain enters reset on a
+timed edge. ``hresetn`` is synchronous to ``hclk`` and timed with the AHB
+input budget.
+
+Every flop outside the synchronizers is a scan flop, and registers with an
+enable sit behind ``eq_clock_gate`` (an ASAP7 integrated clock gate) whose
+test enable is ``scan_en``. Chains stay in one clock domain: two per tile,
+four on ``clk`` and one on ``hclk`` at the top.

@@ -1,0 +1,66 @@
+#!/bin/bash
+# Runs every CI step, keeps going after a failure, and ends with a pass and fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD_DIR=${BUILD_DIR:-build}
+JOBS=${JOBS:-4}
+LOGS=$BUILD_DIR/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAIL ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+verdict() {
+  local log=$1
+  grep -E "^SIGNOFF (PARTIAL|PASS|OPEN)" "$LOGS/$log.log" >/dev/null
+}
+
+signoff_only() {
+  local config=$1 checks=$2 out=$3
+  signoff run "$config" --only "$checks" -j "$JOBS" --out "$BUILD_DIR/signoff/$out"
+}
+
+signoff_early() {
+  local config=$1 database=$2 out=$3
+  test -f "$database" || { echo "no database $database"; return 1; }
+  signoff run "$config" --early "$database" -j "$JOBS" --out "$BUILD_DIR/signoff/$out"
+}
+
+# MODEL
+step model_test python3 -m pytest -q model
+
+# RTL AND BENCH
+step top_bench signoff_only signoff/trieste_eq.toml lock,design,bench top_bench
+step tile_bench signoff_only signoff/eq_tile.toml lock,design,bench tile_bench
+
+# TILE THROUGH PLACEMENT
+step tile_place make tile-place BUILD_DIR="$BUILD_DIR"
+step tile_early signoff_early signoff/eq_tile.toml "$(make -s tile-placed-odb BUILD_DIR="$BUILD_DIR")" tile_early
+step tile_floorplan make tile-check BUILD_DIR="$BUILD_DIR"
+
+# TOP CONSTRAINTS ON THE SYNTHESIZED NETLIST
+step top_synth make top-synth BUILD_DIR="$BUILD_DIR"
+step top_early signoff_early signoff/trieste_eq.toml "$(make -s top-synth-netlist BUILD_DIR="$BUILD_DIR")" top_early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi

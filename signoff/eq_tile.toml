@@ -1,0 +1,29 @@
+include = "signoff/eq_tile.limits.toml"
+design = "designs/eq_tile.json"
+
+[files]
+synth = "build/eq_tile/results/asap7/eq_tile/base/1_2_yosys.v"
+odb = "build/eq_tile/results/asap7/eq_tile/base/6_final.odb"
+gds = "build/eq_tile/results/asap7/eq_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_tile.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
