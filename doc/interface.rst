@@ -18,15 +18,16 @@ Sizing parameter
 ----------------
 
 ``TAPS`` is the number of taps of each sub-filter. It is set once in the
-package ``eq_pkg`` and is 5. Derived sizes:
+package ``eq_pkg`` and is 3, the value that brings the tile nearest its
+planned size (see the implementation plan, section Sizing). Derived sizes:
 
 =========================  ==========================  ============
-name                       value                       at TAPS = 5
+name                       value                       at TAPS = 3
 =========================  ==========================  ============
-taps per tile              ``2*TAPS`` complex          10
-window bits per pol.       ``12*TAPS``                 60
-words per tile ``WPT``     ``ceil(72*TAPS/64)``        6
-seed centre ``D``          ``2*floor((TAPS-1)/2)``     4
+taps per tile              ``2*TAPS`` complex          6
+window bits per pol.       ``12*TAPS``                 36
+words per tile ``WPT``     ``ceil(72*TAPS/64)``        4
+seed centre ``D``          ``2*floor((TAPS-1)/2)``     2
 =========================  ==========================  ============
 
 Clocks and cycle numbering
@@ -182,7 +183,8 @@ Filter
     a_Q = sum_i ( cI_own[i]*xQ[i] + cQ_own[i]*xI[i] + cI_cross[i]*zQ[i] + cQ_cross[i]*zI[i] )
     y_I = sat_8(floor((a_I + 16) / 32))      y_Q likewise
 
-  ``a`` needs 18 bits at ``TAPS`` = 5 (|a| <= 81,920).
+  |a| is at most 16,384 times ``TAPS``, so ``a`` needs 17 bits at ``TAPS`` = 3
+  and 18 bits at 5 and 6.
 
 Error
   ``P = y_I^2 + y_Q^2`` (unsigned, at most 32,768). The radius R is 16 bits
@@ -297,12 +299,12 @@ coefficient  ``fakeram7_128x64``   2      256 words of 64 bits, address bit 7
 Coefficient memory layout, in words:
 
 ====================  =================================  ============
-contents              address                            at TAPS = 5
+contents              address                            at TAPS = 3
 ====================  =================================  ============
-snapshot s, tile j    ``8*WPT*s + WPT*j + w``            0 to 191
-startup X set         ``32*WPT + w``                     192 to 197
-startup Y set         ``33*WPT + w``                     198 to 203
-free                  above ``34*WPT - 1``               204 to 255
+snapshot s, tile j    ``8*WPT*s + WPT*j + w``            0 to 127
+startup X set         ``32*WPT + w``                     128 to 131
+startup Y set         ``33*WPT + w``                     132 to 135
+free                  above ``34*WPT - 1``               136 to 255
 ====================  =================================  ============
 
 The memories keep their contents through either reset.

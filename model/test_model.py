@@ -11,7 +11,13 @@ from trieste_eq_model import (  # noqa: E402
 
 def test_taps_from_package():
     geometry = Geometry(package_taps())
-    assert geometry.taps == 5
+    assert geometry.taps == 3
+    assert (geometry.ntap, geometry.wpt, geometry.centre) == (6, 4, 2)
+    assert geometry.id_value == 0x5445_0304
+
+
+def test_geometry_at_five_taps():
+    geometry = Geometry(5)
     assert (geometry.ntap, geometry.wpt, geometry.centre) == (10, 6, 4)
     assert geometry.id_value == 0x5445_0506
 

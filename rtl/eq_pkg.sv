@@ -1,7 +1,7 @@
 // Sizing parameter and derived sizes of the Trieste-EQ slice.
 package eq_pkg;
 
-  parameter int TAPS = 5;                                // taps per sub-filter
+  parameter int TAPS = 3;                                // taps per sub-filter
 
   localparam int NTAP = 2 * TAPS;                        // complex taps per tile
   localparam int WIN_BITS = 12 * TAPS;                   // window bits per polarization

@@ -45,7 +45,6 @@ module eq_tile
 
   logic cfg_adapt_q;
   logic cfg_mma_q;
-  logic [2:0] cfg_mu_q;
   logic [15:0] cfg_r_cma_q;
   logic [15:0] cfg_r_mma0_q;
   logic [15:0] cfg_r_mma1_q;
@@ -55,7 +54,6 @@ module eq_tile
     if (reset) begin
       cfg_adapt_q <= 1'b0;
       cfg_mma_q <= 1'b0;
-      cfg_mu_q <= '0;
       cfg_r_cma_q <= '0;
       cfg_r_mma0_q <= '0;
       cfg_r_mma1_q <= '0;
@@ -63,7 +61,6 @@ module eq_tile
     end else begin
       cfg_adapt_q <= cfg_adapt;
       cfg_mma_q <= cfg_mma;
-      cfg_mu_q <= cfg_mu;
       cfg_r_cma_q <= cfg_r_cma;
       cfg_r_mma0_q <= cfg_r_mma0;
       cfg_r_mma1_q <= cfg_r_mma1;
@@ -162,7 +159,7 @@ module eq_tile
       .error_i      (error_i),
       .error_q      (error_q),
       .update       (update),
-      .mu           (cfg_mu_q),
+      .mu           (cfg_mu),
       .write        (write_word[(36 * j) / 64] | write_word[(36 * j + 35) / 64]),
       .write_mask_i (write_mask_i),
       .write_mask_q (write_mask_q),
@@ -198,7 +195,7 @@ module eq_tile
   eq_tile_error u_error (
     .clk         (clk),
     .scan_en     (scan_en),
-    .stage_valid (stage_valid_q[7:4]),
+    .stage_valid (stage_valid_q[6:4]),
     .y_i         (y_i),
     .y_q         (y_q),
     .mma         (cfg_mma_q),
@@ -206,8 +203,8 @@ module eq_tile
     .r_mma0      (cfg_r_mma0_q),
     .r_mma1      (cfg_r_mma1_q),
     .r_mma2      (cfg_r_mma2_q),
-    .error_i_q   (error_i),
-    .error_q_q   (error_q)
+    .error_i     (error_i),
+    .error_q     (error_q)
   );
 
   assign y_valid = stage_valid_q[4];

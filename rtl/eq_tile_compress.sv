@@ -47,7 +47,7 @@ module eq_tile_compress #(
         assign b = g_level[l-1].row[3*k+1];
         assign c = g_level[l-1].row[3*k+2];
         assign row[2*k] = a ^ b ^ c;
-        assign row[2*k+1] = {((a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0])), 1'b0};
+        assign row[2*k+1] = ((a & b) | (a & c) | (b & c)) << 1;
       end
 
       for (genvar k = 0; k < ABOVE % 3; k++) begin : g_pass

@@ -2,7 +2,7 @@
 module eq_tile_error (
   input  logic              clk,
   input  logic              scan_en,
-  input  logic [7:4]        stage_valid,               // valid of the Y, E1, E2 and E3 results
+  input  logic [6:4]        stage_valid,               // valid of the Y, E1 and E2 results
   input  logic [7:0]        y_i,
   input  logic [7:0]        y_q,
   input  logic              mma,
@@ -10,8 +10,8 @@ module eq_tile_error (
   input  logic [15:0]       r_mma0,
   input  logic [15:0]       r_mma1,
   input  logic [15:0]       r_mma2,
-  output logic signed [3:0] error_i_q,
-  output logic signed [3:0] error_q_q
+  output logic signed [3:0] error_i,                   // loaded into the E4 registers of the slices
+  output logic signed [3:0] error_q
 );
 
   logic [14:0] square_i_q;                             // y_I^2
@@ -20,8 +20,8 @@ module eq_tile_error (
   logic [7:0] square_y_q_q;
 
   logic [2:0][17:0] distance_q;                        // R - |y|^2 for the three candidate radii
-  logic first_q;                                       // first candidate: CMA or the inner ring
-  logic second_q;                                      // else the middle ring, else the outer ring
+  logic first_q;                                       // take the CMA or inner-ring distance
+  logic second_q;                                      // else take the middle ring over the outer
   logic [7:0] distance_y_i_q;
   logic [7:0] distance_y_q_q;
 
@@ -164,23 +164,14 @@ module eq_tile_error (
 
   // E4 ROUND AND SATURATE
 
+  // The E4 result is registered in every tap slice rather than here, so the G stage
+  // starts from a local copy instead of a tile-wide buffer tree.
   logic [12:0] rounded_i;
   logic [12:0] rounded_q;
-  logic error_clk;
 
   assign rounded_i = 13'((product_sum_i_q + product_carry_i_q) >> 13);
   assign rounded_q = 13'((product_sum_q_q + product_carry_q_q) >> 13);
-
-  eq_clock_gate u_error_gate (
-    .clk         (clk),
-    .enable      (stage_valid[7]),
-    .test_enable (scan_en),
-    .gated_clk   (error_clk)
-  );
-
-  always_ff @(posedge error_clk) begin
-    error_i_q <= saturate(rounded_i);
-    error_q_q <= saturate(rounded_q);
-  end
+  assign error_i = saturate(rounded_i);
+  assign error_q = saturate(rounded_q);
 
 endmodule

@@ -8,10 +8,10 @@ module eq_tile_tap #(
   input  logic               window_load,              // window port valid
   input  logic [11:0]        window,                   // Q in [11:6], I in [5:0]
   input  logic [DELAY:0]     stage_valid,              // bit k is the valid of stage W+k
-  input  logic signed [3:0]  error_i,
+  input  logic signed [3:0]  error_i,                  // E4 result, registered here
   input  logic signed [3:0]  error_q,
   input  logic               update,
-  input  logic [2:0]         mu,
+  input  logic [2:0]         mu,                       // step size port, registered here
   input  logic               write,                    // a bus write reaches this tap
   input  logic [17:0]        write_mask_i,
   input  logic [17:0]        write_mask_q,
@@ -31,9 +31,13 @@ module eq_tile_tap #(
   logic signed [7:0] coef_i_q;
   logic signed [7:0] coef_q_q;
 
+  logic signed [3:0] error_i_q;                        // copy of the E4 register
+  logic signed [3:0] error_q_q;
+
   logic signed [10:0] gradient_i_q;
   logic signed [10:0] gradient_q_q;
 
+  logic [2:0] mu_q;                                    // copy of the tile input register
   logic tap_changed_q;
 
   // COEFFICIENT ROUNDING AND SATURATING ACCUMULATE
@@ -114,6 +118,12 @@ module eq_tile_tap #(
 
   // G GRADIENT
 
+  // The error loads on the same gated clock as the last delay stage.
+  always_ff @(posedge delay_clk[DELAY]) begin
+    error_i_q <= error_i;
+    error_q_q <= error_q;
+  end
+
   logic signed [5:0] delayed_i;
   logic signed [5:0] delayed_q;
   logic gradient_clk;
@@ -129,13 +139,22 @@ module eq_tile_tap #(
   );
 
   always_ff @(posedge gradient_clk) begin
-    gradient_i_q <= 11'(error_i) * 11'(delayed_i) + 11'(error_q) * 11'(delayed_q);
-    gradient_q_q <= 11'(error_q) * 11'(delayed_i) - 11'(error_i) * 11'(delayed_q);
+    gradient_i_q <= 11'(error_i_q) * 11'(delayed_i) + 11'(error_q_q) * 11'(delayed_q);
+    gradient_q_q <= 11'(error_q_q) * 11'(delayed_i) - 11'(error_i_q) * 11'(delayed_q);
   end
 
   // U ACCUMULATOR
 
   logic tap_clk;
+
+  // Each slice holds its own copy of the step size input register, so the shift that
+  // starts the U stage sees no buffer tree.
+  always_ff @(posedge clk) begin
+    if (reset)
+      mu_q <= '0;
+    else
+      mu_q <= mu;
+  end
 
   eq_clock_gate u_tap_gate (
     .clk         (clk),
@@ -149,8 +168,8 @@ module eq_tile_tap #(
       tap_i_q <= '0;
       tap_q_q <= '0;
     end else if (update) begin
-      tap_i_q <= accumulate(tap_i_q, gradient_i_q, mu);
-      tap_q_q <= accumulate(tap_q_q, gradient_q_q, mu);
+      tap_i_q <= accumulate(tap_i_q, gradient_i_q, mu_q);
+      tap_q_q <= accumulate(tap_q_q, gradient_q_q, mu_q);
     end else begin
       tap_i_q <= (tap_i_q & ~write_mask_i) | (write_data_i & write_mask_i);
       tap_q_q <= (tap_q_q & ~write_mask_q) | (write_data_q & write_mask_q);
