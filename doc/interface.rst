@@ -488,8 +488,11 @@ Resets
 
 ``rst_n`` resets the compute domain. Both edges pass through a two-flop
 synchronizer on ``clk``, so the domain enters and leaves reset on timed
-edges, two edges after the port changes. In ``test_mode`` the synchronizer is
-bypassed. ``hresetn`` resets the fabric domain. It is synchronous to
+edges. If F is the first rising edge that samples ``rst_n`` low, the compute
+registers take their reset values at edge F+2. The release is counted the
+same way from edge E (see Clocks and cycle numbering). In ``test_mode`` the
+synchronizer is bypassed and ``rst_n`` acts at the edge that samples it, so
+cycle 0 then ends at edge E. ``hresetn`` resets the fabric domain. It is synchronous to
 ``hclk`` and used directly.
 
 Minimum lengths: ``rst_n`` low for at least 16 ``clk`` cycles and at least 8
@@ -499,8 +502,7 @@ cycles. Both clocks must run during either reset.
 A compute reset alone clears every compute control register: phase IDLE,
 taps zero, shadow and active registers, counter, flags, capture state, the
 input history and every valid bit. ``out_valid`` and ``out_data`` are zero
-from two cycles after the reset takes effect until the first output of the
-new cycle 0 arrives. The reset reaches the tiles through the distribution
+from edge F+2 until the first output of the new cycle 0 arrives. The reset reaches the tiles through the distribution
 register and the tile's input register, so a tile enters and leaves reset two
 cycles after the top and first runs in cycle 2. The memories keep their contents. An AHB access
 that needs the compute domain while it is in reset, or that is waiting when

@@ -27,11 +27,6 @@ step() {
   fi
 }
 
-verdict() {
-  local log=$1
-  grep -E "^SIGNOFF (PARTIAL|PASS|OPEN)" "$LOGS/$log.log" >/dev/null
-}
-
 signoff_only() {
   local config=$1 checks=$2 out=$3
   signoff run "$config" --only "$checks" -j "$JOBS" --out "$BUILD_DIR/signoff/$out"
@@ -47,12 +42,12 @@ signoff_early() {
 step model_test python3 -m pytest -q model
 
 # RTL AND BENCH
-step top_bench signoff_only signoff/trieste_eq.toml lock,design,bench top_bench
+step top_bench signoff_only signoff/trieste_eq.toml lock,design,bench,coverage,mutants top_bench
 step tile_bench signoff_only signoff/eq_tile.toml lock,design,bench tile_bench
 
 # TILE THROUGH PLACEMENT
 step tile_place make tile-place BUILD_DIR="$BUILD_DIR"
-step tile_early signoff_early signoff/eq_tile.toml "$(make -s tile-placed-odb BUILD_DIR="$BUILD_DIR")" tile_early
+step tile_early signoff_early signoff/eq_tile.toml "$BUILD_DIR/eq_tile/results/asap7/eq_tile/base/3_place.odb" tile_early
 step tile_floorplan make tile-check BUILD_DIR="$BUILD_DIR"
 
 # TOP CONSTRAINTS ON THE SYNTHESIZED NETLIST

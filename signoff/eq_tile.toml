@@ -27,3 +27,23 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+
+# Port budgets of the tile, derived in the implementation plan (section Budgets)
+# from the top's register-to-register paths.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.0]

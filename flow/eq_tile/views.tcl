@@ -1,0 +1,18 @@
+# TILE VIEWS
+# One corner is loaded in this session (CORNERS on the command line). The
+# constraints are read without port drivers, because write_timing_model would
+# add the driver's delay to every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set ::env(SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+
+set corner [lindex $::env(CORNERS) 0]
+write_timing_model -library_name eq_tile_$corner $::env(VIEWS_DIR)/eq_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/eq_tile.lef
+}
