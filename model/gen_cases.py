@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import pathlib
 import sys
 
@@ -493,6 +494,40 @@ class Case:
         for p, label in enumerate("XY"):
             print(f"  {label}: ring dispersion {dispersion[p][0]:.4f} -> {dispersion[p][1]:.4f}, "
                   f"mean |e| {errors[p][0]:.2f} -> {errors[p][1]:.2f} (first -> last 500 symbols)")
+        self.report_ring_edges()
+
+    def ring_edges(self):
+        """Count the MMA errors whose 2P lies one or two below a ring decision sum.
+
+        Returns a counter keyed by (sum, sum - 2P) and whether the rings differ at all.
+        """
+        control = self.result.control
+        counts = collections.Counter()
+        distinct = False
+        for c, outputs in self.result.symbols.items():
+            u = c + 6
+            if control.phase[u] != MMA:
+                continue
+            registers = control.active[u]
+            radii = [registers[name] for name in ("R_MMA0", "R_MMA1", "R_MMA2")]
+            distinct |= radii[0] != radii[2]
+            for total in (radii[0] + radii[1], radii[1] + radii[2]):
+                counts[(total, 0)] += 0
+                for y_i, y_q in outputs:
+                    below = total - 2 * (y_i * y_i + y_q * y_q)
+                    if below in (1, 2):
+                        counts[(total, below)] += 1
+        return counts, distinct
+
+    def report_ring_edges(self):
+        counts, distinct = self.ring_edges()
+        for total in sorted({total for total, _ in counts}):
+            print(f"  ring decision sum {total}: {counts[(total, 1)]} MMA errors at 2P = sum - 1, "
+                  f"{counts[(total, 2)]} at sum - 2")
+
+        # A compare that is off by one or two in 2P shows only in outputs right below a sum.
+        if distinct and not any(counts.values()):
+            raise ValueError(f"{self.name}: no MMA output lies one or two below a ring decision sum")
 
 
 # CASES
@@ -502,7 +537,10 @@ QPSK_SPIKE = 80 * 1024                           # y = 2.5 x
 QPSK_RADIUS = 2 * 40 * 40
 QAM_AMPLITUDE = 6
 QAM_SPIKE = 96 * 1024                            # y = 3 x
-QAM_RINGS = (2 * 18 * 18, 18 * 18 + 54 * 54, 2 * 54 * 54)
+# The 16QAM rings are 648, 3240 and 5832. The middle and outer radii are moved so that both decision sums
+# are odd and lie one above twice a power that the outputs often take (1885 and 4505, each a sum of two
+# squares in 32 ways), which puts MMA errors right at the edge of the ring decision.
+QAM_RINGS = (648, 3123, 5888)
 QAM_CMA_RADIUS = 4277
 
 

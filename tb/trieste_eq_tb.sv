@@ -9,10 +9,11 @@ module trieste_eq_tb;
   localparam int STARTUP_WORD = 32 * WPT;
   localparam int FREE_WORD = 34 * WPT;
   localparam int SCRATCH_WORD = 255;
+  localparam int KEPT_WORD = SCRATCH_WORD - 8;  // above the words that random traffic writes
   localparam int MAX_LINES = 1 << 17;
   localparam int MAX_HOST_LINES = 1 << 14;
   localparam int HOST_START_CYCLE = 16;
-  localparam real DRIVE_NS = 0.1;  // hclk-side inputs change this long after the rising edge
+  localparam real DRIVE_NS = 0.1;  // inputs driven from a rising edge change this long after it
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
@@ -213,7 +214,10 @@ module trieste_eq_tb;
       since_fall = 0;
       since_release++;
     end
-    cycle_now = since_release >= 1 ? since_release - 1 : -1;
+    if (since_release >= 0 && test_mode)
+      cycle_now = since_release + 1;
+    else
+      cycle_now = since_release >= 1 ? since_release - 1 : -1;
   end
 
   always @(posedge hclk) begin
@@ -704,6 +708,28 @@ module trieste_eq_tb;
     reset_epoch++;
   endtask
 
+  // In test mode rst_n skips the synchronizer, so the period in which it rises is cycle 0. It is therefore
+  // released just after a rising edge, and the driver on the falling edge that follows sends line 0.
+  task automatic test_mode_reset(input int low_cycles = 16);
+    realtime start;
+    int count;
+    @(negedge clk);
+    test_mode = 1;
+    rst_n = 0;
+    reset_epoch++;
+    start = $realtime;
+    count = 0;
+    do begin
+      @(negedge clk);
+      count++;
+    end while (count < low_cycles || $realtime - start < 8 * hclk_period - 0.001);
+    @(posedge clk);
+    #(DRIVE_NS);
+    rst_n = 1;
+    reset_epoch++;
+    cycle_now = 0;
+  endtask
+
   // Both resets from time zero, then the fabric side first and the compute side a few cycles later.
   task automatic power_on();
     @(negedge clk);
@@ -812,7 +838,7 @@ module trieste_eq_tb;
 
   // Play the loaded case from the next cycle 0. The caller has just released rst_n.
   task automatic play_case(input bit convert_startup = 0);
-    if (cycle_now >= 0 || rst_n == 0)
+    if (cycle_now > (test_mode ? 0 : -1) || rst_n == 0)
       fail("bench_sequence", "a case must start between the release of rst_n and cycle 0");
     startup_as_reads = convert_startup;
     shown_after_mismatch = -1;
@@ -956,6 +982,8 @@ module trieste_eq_tb;
     outcome_t outcome;
     bit good;
     int words [6];
+    int line_words [16];
+    logic [63:0] line_values [16];
     check_id();
 
     // unused bits read as zero
@@ -1029,6 +1057,19 @@ module trieste_eq_tb;
       if (good && readback != word_value[index])
         fail("coef_round_trip", $sformatf("word %0d read 0x%016h, wrote 0x%016h", words[index], readback,
                                           word_value[index]));
+    end
+
+    // a word of each macro and the words one address bit away
+    foreach (line_words[index]) begin
+      line_words[index] = (index < 8 ? 8'h55 : 8'hD5) ^ (index % 8 == 0 ? 8'h00 : 8'(1 << (index % 8 - 1)));
+      line_values[index] = {random32(), random32()};
+      write_coef("coef_address_lines", line_words[index], line_values[index]);
+    end
+    foreach (line_words[index]) begin
+      read_coef("coef_address_lines", line_words[index], readback, good);
+      if (good && readback != line_values[index])
+        fail("coef_address_lines", $sformatf("word %0d read 0x%016h, wrote 0x%016h", line_words[index], readback,
+                                             line_values[index]));
     end
 
     // The high half goes out with whatever low half was staged last.
@@ -1153,7 +1194,8 @@ module trieste_eq_tb;
       fail("throughput", $sformatf("%0d symbols per 1000 cycles, 8000 required", figure));
   endtask
 
-  // rst_n alone in mid-traffic, then a replay of short_start from the new cycle 0
+  // rst_n alone in mid-traffic, first in test mode and then through the synchronizer, each time followed by a
+  // replay of short_start from the new cycle 0
   task automatic test_reset_compute();
     logic [31:0] data;
     outcome_t outcome;
@@ -1168,11 +1210,21 @@ module trieste_eq_tb;
     power_on();
     play_case();
 
-    // free words that must survive the reset
+    // free words that must survive both resets
     foreach (kept[index]) begin
       kept[index] = {random32(), random32()};
-      write_coef("memory_kept", FREE_WORD + 40 + index, kept[index]);
+      write_coef("memory_kept", KEPT_WORD + index, kept[index]);
     end
+
+    // test mode, replay from the cycle that ends at edge E
+    traffic = TRAFFIC_RANDOM;
+    start_traffic(1);
+    repeat (100 + random_below(200)) @(negedge clk);
+    load_case("short_start");
+    note("rst_n in test mode");
+    traffic_stop = 1;
+    test_mode_reset(16 + random_below(16));
+    play_case(1);
 
     traffic = TRAFFIC_RANDOM;
     raise_late_irq();
@@ -1186,6 +1238,12 @@ module trieste_eq_tb;
     note($sformatf("rst_n low for %0d cycles", low_cycles));
     stop_traffic();
     wait_irq(0, 12, "irq_compute_reset");
+
+    // Test mode ends only once the synchronizer output is low as well, so the domain stays in reset.
+    wait (since_fall >= 4);
+    @(negedge clk);
+    test_mode = 0;
+
     // Every access must end with ERROR well before rst_n rises, not when the domain comes back.
     wait (since_fall >= 10);
     errors_seen = 0;
@@ -1212,9 +1270,9 @@ module trieste_eq_tb;
     reset_epoch++;
     play_case(1);
     foreach (kept[index]) begin
-      read_coef("memory_kept", FREE_WORD + 40 + index, readback, good);
+      read_coef("memory_kept", KEPT_WORD + index, readback, good);
       if (good && readback != kept[index])
-        fail("memory_kept", $sformatf("word %0d read 0x%016h after rst_n, held 0x%016h", FREE_WORD + 40 + index,
+        fail("memory_kept", $sformatf("word %0d read 0x%016h after rst_n, held 0x%016h", KEPT_WORD + index,
                                       readback, kept[index]));
     end
     check_id();
