@@ -99,14 +99,17 @@ if {$mode eq "flow"} {
 }
 
 # CROSSINGS BETWEEN clk AND hclk
-# Each crossing gets one compute period on its data and no hold check. Held
-# address and data are sampled only after the request has passed a two-flop
-# synchronizer, and the held response only after the acknowledge has.
+# Each crossing gets one compute period on its data and no hold check,
+# because its receiver samples it only after a two-flop synchronizer has
+# passed the handshake that follows it.
+
+# Held address and write data are taken once the request is synchronized.
 set fabric_held [get_cells {u_crossing/held_write* u_crossing/held_address* u_crossing/held_wdata*}]
 set compute_taken [get_cells {u_crossing/host_write* u_crossing/host_address* u_crossing/host_wdata*}]
 set_max_delay -ignore_clock_latency 1000 -from $fabric_held -to $compute_taken
 set_false_path -hold -from $fabric_held -to $compute_taken
 
+# The held response is taken once the acknowledge is synchronized.
 set compute_held [get_cells {u_crossing/response_data* u_crossing/response_error*}]
 set fabric_taken [get_cells {u_ahb_slave/hrdata* u_ahb_slave/error_q*}]
 set_max_delay -ignore_clock_latency 1000 -from $compute_held -to $fabric_taken
@@ -118,18 +121,20 @@ set request_first [get_cells u_crossing/u_request_sync/stage1*]
 set_max_delay -ignore_clock_latency 1000 -from $request -to $request_first
 set_false_path -hold -from $request -to $request_first
 
-# The acknowledge, the compute reset state and the interrupt level enter the
-# fabric domain through their synchronizers.
+# The acknowledge enters the fabric domain through its synchronizer.
 set acknowledge [get_cells {u_crossing/acknowledge$_*}]
 set acknowledge_first [get_cells u_crossing/u_acknowledge_sync/stage1*]
 set_max_delay -ignore_clock_latency 1000 -from $acknowledge -to $acknowledge_first
 set_false_path -hold -from $acknowledge -to $acknowledge_first
 
-set reset_last [get_cells u_reset_sync/stage2*]
+# The compute reset state enters the fabric domain through its synchronizer,
+# from the reset synchronizer or, in test mode, straight from rst_n.
+set reset_sources [concat [get_cells u_reset_sync/stage2*] [get_ports rst_n]]
 set reset_state_first [get_cells u_crossing/u_compute_reset_sync/stage1*]
-set_max_delay -ignore_clock_latency 1000 -from [concat $reset_last [get_ports rst_n]] -to $reset_state_first
-set_false_path -hold -from [concat $reset_last [get_ports rst_n]] -to $reset_state_first
+set_max_delay -ignore_clock_latency 1000 -from $reset_sources -to $reset_state_first
+set_false_path -hold -from $reset_sources -to $reset_state_first
 
+# The interrupt level enters the fabric domain through its synchronizer.
 set irq_level [get_cells u_regs/irq_level*]
 set irq_first [get_cells u_crossing/u_irq_sync/stage1*]
 set_max_delay -ignore_clock_latency 1000 -from $irq_level -to $irq_first

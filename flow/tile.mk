@@ -75,11 +75,13 @@ $(TILE_VIEWS)/eq_tile.lef: $(TILE_STAMPS)/views
 	  VIEWS_DIR=$(abspath $(TILE_VIEWS)) RUN_LOG_NAME_STEM=views_slow
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/eq_tile/views.tcl) CORNERS=fast \
 	  VIEWS_DIR=$(abspath $(TILE_VIEWS)) RUN_LOG_NAME_STEM=views_fast
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/eq_tile/views.tcl) CORNERS=typical \
+	  VIEWS_DIR=$(abspath $(TILE_VIEWS)) RUN_LOG_NAME_STEM=views_typical
 
 $(TILE_VIEWS)/eq_tile_slow.lib $(TILE_VIEWS)/eq_tile_fast.lib: $(TILE_VIEWS)/eq_tile.lef
 
 # TARGETS
-.PHONY: tile-synth tile-place tile tile-views tile-report tile-check tile-early
+.PHONY: tile-synth tile-place tile tile-views tile-views-placed tile-report tile-check tile-early
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 tile: $(TILE_RESULTS)/6_final.gds
@@ -96,3 +98,14 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 
 tile-early: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/eq_tile.toml --early $(TILE_RESULTS)/3_place.odb
+
+# Views from the placed tile, with ideal clocks and no parasitics, so that CI
+# can synthesize and check the top without routing the tile.
+tile-views-placed: $(TILE_RESULTS)/3_place.odb
+	@mkdir -p $(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/eq_tile/views.tcl) CORNERS=slow VIEWS_STAGE=3_place \
+	  VIEWS_DIR=$(abspath $(TILE_VIEWS)) RUN_LOG_NAME_STEM=views_placed_slow
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/eq_tile/views.tcl) CORNERS=fast VIEWS_STAGE=3_place \
+	  VIEWS_DIR=$(abspath $(TILE_VIEWS)) RUN_LOG_NAME_STEM=views_placed_fast
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/eq_tile/views.tcl) CORNERS=typical VIEWS_STAGE=3_place \
+	  VIEWS_DIR=$(abspath $(TILE_VIEWS)) RUN_LOG_NAME_STEM=views_placed_typical

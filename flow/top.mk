@@ -80,18 +80,31 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish
 	$(TOP_ORFS) do-cts do-route do-finish do-gds
 
-.PHONY: top-synth top-place top top-check top-synth-netlist top-placed-odb
+.PHONY: top-synth top-place top top-report top-check top-synth-netlist top-placed-odb top-image
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
 top: $(TOP_RESULTS)/6_final.gds
 
+# Functional timing by corner, the worst paths and the cell mix of a stage
+TOP_REPORT_STAGE ?= 3_place
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/trieste_eq/report.tcl) \
+	  REPORT_STAGE=$(TOP_REPORT_STAGE) RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)
+
 top-check: $(TOP_RESULTS)/3_place.odb
-	openroad -no_splash -exit -threads 4 scripts/check_floorplan_top.tcl $(TOP_RESULTS)/3_place.odb
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl
 
 top-synth-netlist:
 	@echo $(TOP_RESULTS)/1_2_yosys.v
 
 top-placed-odb:
 	@echo $(TOP_RESULTS)/3_place.odb
+
+# Picture of the placed top for the run records (needs QT_QPA_PLATFORM=offscreen
+# without a display).
+TOP_IMAGE_STAGE ?= 3_place
+top-image:
+	IMAGE_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_PNG=$(TOP_WORK)/$(TOP_IMAGE_STAGE).png \
+	  openroad -no_init -no_splash -exit flow/trieste_eq/image.tcl

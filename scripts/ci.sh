@@ -51,6 +51,8 @@ step tile_early signoff_early signoff/eq_tile.toml "$BUILD_DIR/eq_tile/results/a
 step tile_floorplan make tile-check BUILD_DIR="$BUILD_DIR"
 
 # TOP CONSTRAINTS ON THE SYNTHESIZED NETLIST
+# The top reads the tile's views written from its placed database.
+step tile_views make tile-views-placed BUILD_DIR="$BUILD_DIR"
 step top_synth make top-synth BUILD_DIR="$BUILD_DIR"
 step top_early signoff_early signoff/trieste_eq.toml "$(make -s top-synth-netlist BUILD_DIR="$BUILD_DIR")" top_early
 

@@ -27,7 +27,15 @@ model = ["sim/fakeram7_128x64.v"]
 name = "eq_tile"
 lef = "build/eq_tile/views/eq_tile.lef"
 gds = "build/eq_tile/results/asap7/eq_tile/base/6_final.gds"
-lib = { slow = "build/eq_tile/views/eq_tile_slow.lib", fast = "build/eq_tile/views/eq_tile_fast.lib" }
+lib = { slow = "build/eq_tile/views/eq_tile_slow.lib", typical = "build/eq_tile/views/eq_tile_typical.lib", fast = "build/eq_tile/views/eq_tile_fast.lib" }
+
+# Scan ports carry no functional data. In func mode they keep a nominal
+# budget so that every port stays constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -15,12 +15,19 @@ foreach corner {slow fast} {
     hold wns [format %.1f [sta::worst_slack_scene $scene min]] ps"
 }
 
-# WORST SETUP PATHS
-set paths [find_timing_paths -path_delay max -group_path_count 12 -endpoint_path_count 1 -scenes slow]
-foreach path $paths {
-  puts [format "path %8.1f ps  %s -> %s" [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+# WORST PATHS
+# Port paths first, then those between the tile's own registers. Each search
+# frees the paths of the one before, so they are printed at once.
+proc print_paths {delay args} {
+  foreach path [find_timing_paths -path_delay $delay {*}$args] {
+    puts [format "path %8.1f ps  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
+print_paths max -from [all_inputs -no_clocks] -group_path_count 3
+print_paths max -to [all_outputs] -group_path_count 3
+print_paths max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 8
+print_paths min -group_path_count 3
 
 # CELLS
 set cells 0

@@ -4,8 +4,15 @@
 # add the driver's delay to every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# CI writes early views from the placed database, which has no parasitics.
+set stage 6_final
+if {[info exists ::env(VIEWS_STAGE)]} {
+  set stage $::env(VIEWS_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1

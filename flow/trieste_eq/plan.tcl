@@ -103,16 +103,19 @@ for { set memory 0 } { $memory < 2 } { incr memory } {
   set ::plan(coefficient_y,$memory) [plan_snap $::plan(coefficient_floor) $::plan(grid_y)]
 }
 
-# REGIONS
-# Row 0's feeders and coefficient registers keep the band under the tiles.
-# Rows 1 and 2 get theirs in the channel under their inputs.
-set band_y [expr { $::plan(row_y,0) - $::plan(band) }]
-set ::plan(region,0) [list $::plan(column_x,0) $band_y \
-  [expr { $::plan(column_x,3) + $::plan(tile_w) }] [expr { $::plan(row_y,0) - 1.0 }]]
-for { set row 1 } { $row < 3 } { incr row } {
-  set ::plan(region,$row) [list $::plan(column_x,0) \
-    [expr { $::plan(row_y,[expr { $row - 1 }]) + $::plan(tile_h) + 1.0 }] \
-    [expr { $::plan(column_x,1) + $::plan(tile_w) }] [expr { $::plan(row_y,$row) - 1.0 }]]
+# FEEDER REGIONS
+# Each lane's feeder sits under the input pins of its two tiles: row 0's in
+# the band of the south strip, rows 1 and 2 in the channel below them.
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lassign [lindex $::plan(tile_cells) [expr { 2 * $lane }]] row first
+  lassign [lindex $::plan(tile_cells) [expr { 2 * $lane + 1 }]] row last
+  if { $row == 0 } {
+    set bottom [expr { $::plan(row_y,0) - $::plan(band) }]
+  } else {
+    set bottom [expr { $::plan(row_y,[expr { $row - 1 }]) + $::plan(tile_h) + 1.0 }]
+  }
+  set ::plan(feeder,$lane) [list $::plan(column_x,$first) $bottom \
+    [expr { $::plan(column_x,$last) + $::plan(tile_w) }] [expr { $::plan(row_y,$row) - 1.0 }]]
 }
 
 # PINS

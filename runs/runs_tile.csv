@@ -1,0 +1,7 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit_or_state,notes
+tile_first_synthesis,synth,,,,,,4497.5,36781,RTL before cc95bc2 (TAPS=5),2683 flops and 129 clock gates; all three flavours mapped
+tile_first_synthesis,place,0.0206,0.00,,,,4650.8,36302,RTL before cc95bc2 (TAPS=5),worst slack at the slow corner with ideal clocks; core 103.8 x 77.8 um; SLVT 27.5%
+tile_synthesis_vt_all,place,0.0733,0.00,,,,3201.0,24030,cf3d14e (TAPS=3) with flow uncommitted,SLVT 35.7% from synthesis; core 86.6 x 64.8 um
+tile_synthesis_vt,synth,,,,,,3106.1,24624,cf3d14e (TAPS=3) with flow uncommitted,synthesis on LVT and RVT; 2161 flops and 80 clock gates
+tile_synthesis_vt,place,0.0725,0.00,,,,3210.5,24112,cf3d14e (TAPS=3) with flow uncommitted,SLVT 0.0%; worst internal path +0.1092 ns; floorplan check and signoff --early passed
+tile_synthesis_vt,cts,0.0627,0.00,0.0145,,,3531.3,26516,cf3d14e (TAPS=3) with flow uncommitted,after post-tree repair; 1885 hold buffers; SLVT 0.2%

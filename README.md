@@ -10,15 +10,45 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-LAYOUT_PICTURE
+![placed tile](runs/eq_tile_placed.png)
+
+The tile after detailed placement (run tile_taps3_place, commit 96dc302): the six
+tap slices' accumulator and coefficient registers, placed by our script, are
+highlighted in their bit-slice columns.
 
 ## Targets and results
 
-RESULTS_TABLE
+The design is not signed off. Figures come from the runs named, at the commit that
+runs/runs.csv gives for each; placement figures are at the SS corner with ideal
+clocks and no extracted parasitics.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| compute clock | 1.0 ns at SS, 30 ps setup uncertainty, 5% OCV | tile: worst slack +73 ps after placement (ideal clock) | tile_taps3_place |
+| tile placed cells | about 24,000 planned, 48,000 limit | 25,465 (`TAPS` = 3) | tile_taps3_place |
+| tile starting utilization | 58% | 57.9% in an 86.6 x 64.8 um core | tile_taps3_place |
+| SLVT share, tile | at most 28% | 35.7% (not met) | tile_taps3_place |
+| throughput | 8,000 symbols per 1,000 cycles | 8,000 | bench run workload |
+| RTL against the model | bit-exact | all 12 bench runs pass | `signoff --only bench` |
+| coverage | 90% lines and branches | passes | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
+| top timing, routing, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 ## Status
 
-STATUS
+Closed:
+- the specification (doc/interface.rst), the plan and the review table;
+- the reference model, its tests and the generated vectors;
+- the RTL of both levels at `TAPS` = 3, bit-exact against the model in every bench run;
+- the tile's constraints and flow through detailed placement, with scan chains stitched and the
+  datapath registers in their columns, and its early sign-off (lock, placement, sdc, constrained,
+  exceptions pass).
+
+Open:
+- the SLVT share of the tile (35.7% against 28%);
+- the top's floorplan and placement, clock trees, routing, GDS and views at both levels;
+- the full sign-off of both levels, the flat timing, scan shift and four-state simulations;
+- three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
 ## Layout of the repository
 
