@@ -120,3 +120,26 @@ Every flop outside the synchronizers is a scan flop, and registers with an
 enable sit behind ``eq_clock_gate`` (an ASAP7 integrated clock gate) whose
 test enable is ``scan_en``. Chains stay in one clock domain: two per tile,
 four on ``clk`` and one on ``hclk`` at the top.
+
+Budgets
+-------
+
+The top's port budgets are the specification's: 350 ps on the samples, 400 ps
+to carrier recovery, 1.25 ns on AHB-Lite, and 3 ns of the 10 ns shift period
+on every port in shift mode. Every port is driven by a ``BUFx4_ASAP7_75t_L``
+and loaded with 10 fF.
+
+The tile's budgets follow from the top's register-to-register paths. Every
+tile input comes from a top register in the channel next to the tile's south
+edge (a feeder or a distribution register), so the top spends a clock-to-output
+of about 80 ps and a short channel wire on it. We give the outside 200 ps and
+keep 770 ps inside the tile after the 30 ps uncertainty, of which the input
+register and the clock gate enables use little. Every tile output comes
+straight from a register and goes to a top register that may sit up to 300 um
+away at the notch edges. We give the outside 700 ps for that route, so the
+tile has 270 ps from its clock pin to the output pin. Scan inputs and outputs
+get 4 ns of the 10 ns shift period. These budgets stand in the tile's own
+sign-off configuration.
+
+IR drop is shared as 0.4% inside a tile and 2.6% on the top grid, since the
+drops of the two levels add.
