@@ -102,9 +102,12 @@ top-synth-netlist:
 top-placed-odb:
 	@echo $(TOP_RESULTS)/3_place.odb
 
-# Picture of the placed top for the run records (needs QT_QPA_PLATFORM=offscreen
-# without a display).
-TOP_IMAGE_STAGE ?= 3_place
+# Pictures for the run records: the floorplan with its pins, and the placed
+# cells drawn at 0.2 um a pixel and scaled to 800 px. Without a display, set
+# QT_QPA_PLATFORM=offscreen.
 top-image:
-	IMAGE_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_PNG=$(TOP_WORK)/$(TOP_IMAGE_STAGE).png \
+	IMAGE_ODB=$(TOP_RESULTS)/2_floorplan.odb IMAGE_PNG=$(TOP_WORK)/top_floorplan.png \
 	  openroad -no_init -no_splash -exit flow/trieste_eq/image.tcl
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(TOP_WORK)/top_place_full.png IMAGE_RESOLUTION=0.2 \
+	  openroad -no_init -no_splash -exit flow/trieste_eq/image.tcl
+	convert $(TOP_WORK)/top_place_full.png -resize 800x $(TOP_WORK)/top_place.png

@@ -21,6 +21,8 @@ report_tns -min
 # WORST PATHS
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -scenes slow -to [get_pins -of_objects [get_cells g_tile*]] \
+  -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
 # CELLS

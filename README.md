@@ -24,10 +24,11 @@ clocks and no extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock | 1.0 ns at SS, 30 ps setup uncertainty, 5% OCV | tile: worst slack +73 ps after placement (ideal clock) | tile_taps3_place |
-| tile placed cells | about 24,000 planned, 48,000 limit | 25,465 (`TAPS` = 3) | tile_taps3_place |
-| tile starting utilization | 58% | 57.9% in an 86.6 x 64.8 um core | tile_taps3_place |
-| SLVT share, tile | at most 28% | 35.7% (not met) | tile_taps3_place |
+| compute clock | 1.0 ns at SS, 30 ps setup uncertainty, 5% OCV | tile: worst slack +72 ps after placement (ideal clock); +62 ps setup, +7 ps hold after routing in the flow's own report | tile_ci_place, tile_route_grid |
+| tile placed cells | about 24,000 planned, 48,000 limit | 25,547 (`TAPS` = 3), 26,594 after routing | tile_ci_place, tile_route_grid |
+| tile starting utilization | 58% | 58.1% in an 86.6 x 64.8 um core | tile_ci_place |
+| SLVT share, tile | at most 28% | 0.0% after placement (35.7% when synthesis could map to SLVT) | tile_ci_place, tile_taps3_place |
+| static IR drop, tile | 0.4% | 1.31% in the flow's own analysis (not met; grid being revised) | tile_route_grid |
 | throughput | 8,000 symbols per 1,000 cycles | 8,000 | bench run workload |
 | RTL against the model | bit-exact | all 12 bench runs pass | `signoff --only bench` |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
@@ -45,8 +46,8 @@ Closed:
   exceptions pass).
 
 Open:
-- the SLVT share of the tile (35.7% against 28%);
-- the top's floorplan and placement, clock trees, routing, GDS and views at both levels;
+- the tile's static IR drop (1.31% in the flow's analysis against 0.4%);
+- the top's placement timing, clock trees, routing and GDS of the top, and the tile's views from its routed database;
 - the full sign-off of both levels, the flat timing, scan shift and four-state simulations;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
