@@ -5,14 +5,14 @@ equalizer for a 400G coherent DSP, hardened in ASAP7 at 1.0 GHz. Each compute
 cycle it takes 8 samples of each polarization (6-bit I and Q, two samples per
 symbol) and delivers 4 equalized symbols of each polarization (8-bit I and Q)
 to carrier recovery. Eight identical hardened tiles each run a 2x2 complex FIR
-filter of 5 taps per sub-filter whose taps adapt by CMA and then by a
+filter of 3 taps per sub-filter whose taps adapt by CMA and then by a
 radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
 ![placed tile](runs/eq_tile_placed.png)
 
-The tile after detailed placement (run tile_taps3_place, commit 96dc302): the six
+The tile after detailed placement (run tile_ci_place, commit be13dc6): the six
 tap slices' accumulator and coefficient registers, placed by our script, are
 highlighted in their bit-slice columns.
 
