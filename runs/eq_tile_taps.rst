@@ -32,3 +32,8 @@ outline then matches the plan's 86 x 65 um.
 Not yet met: the placed tile has 35.7% SLVT cells (8,583 of 24,030 core
 cells), against a limit of 28%. Clocks were ideal, so the slack does not
 include the clock tree.
+
+The next placement (run tile_ci_place) kept SLVT cells out of synthesis, so
+that only the repair steps may take them where a path needs it. It placed
+25,547 cells with no SLVT cell and +72 ps of worst slack, so the cap costs
+no slack at this stage.
