@@ -66,7 +66,7 @@ export PLACE_DENSITY = 0.60
 # The detailed placement optimizer left cells off the site grid in one row
 # of the south strip (DPL-0314, DPL-0033). Legalization alone is clean.
 export ENABLE_DPO = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export TOP_CLOCK_CHAINS = 4
 
 # CLOCK TREE AND REPAIR

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/feeder_place.tcl
+source [file dirname [info script]]/scan_stitch.tcl
