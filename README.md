@@ -47,7 +47,7 @@ Closed:
 
 Open:
 - the tile's static IR drop (1.31% in the flow's analysis against 0.4%);
-- the top's placement timing, clock trees, routing and GDS of the top, and the tile's views from its routed database;
+- the top's placement (a trial floorplan and placement are pictured in runs/top_place.png, see runs/trieste_eq_floorplan.rst), its timing, clock trees, routing and GDS, and the tile's views from its routed database;
 - the full sign-off of both levels, the flat timing, scan shift and four-state simulations;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
