@@ -61,8 +61,9 @@ set reset_first [get_cells u_reset_sync/stage1*]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to $reset_first
 set_false_path -hold -from [get_ports rst_n] -to $reset_first
 
-# In test mode the synchronizer is bypassed and rst_n is a synchronous reset
-# of every compute register, with the budget of the other ports.
+# The input delay gives the bound above an arrival to count from. In test
+# mode the synchronizer is bypassed and rst_n is a synchronous reset of every
+# compute register, so in shift it gets the 3 ns of the other ports.
 set reset_budget [dict get {func 0 shift 3000 flow 0} $mode]
 input_budget clk $reset_budget 0 [get_ports rst_n]
 

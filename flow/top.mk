@@ -12,6 +12,7 @@ TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/eq_tile.lef
 TOP_TILE_LIB_SLOW ?= $(TOP_TILE_VIEWS)/eq_tile_slow.lib
 TOP_TILE_LIB_FAST ?= $(TOP_TILE_VIEWS)/eq_tile_fast.lib
 TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST)
+TOP_TILE_GDS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base/6_final.gds
 
 # DFFHQx4 has no scan twin, so synthesis must not map to it. The platform
 # overwrites DONT_USE_CELLS, which is why it is given on the command line.
@@ -24,6 +25,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
   TOP_TILE_LIB_SLOW=$(abspath $(TOP_TILE_LIB_SLOW)) \
   TOP_TILE_LIB_FAST=$(abspath $(TOP_TILE_LIB_FAST)) \
+  TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -55,7 +57,7 @@ $(TOP_STAMPS)/place: $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN_MK) top-stamp-always
 	$(call top_stamp,$(TOP_RESULTS)/1_2_yosys.v $(TOP_PLAN_MK) $(TOP_FLOW_FILES) $(TOP_TILE_VIEW_FILES),$(TOP_DONT_USE))
 
 $(TOP_STAMPS)/finish: $(TOP_RESULTS)/3_place.odb top-stamp-always
-	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW_FILES),$(TOP_DONT_USE))
+	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW_FILES) $(TOP_TILE_GDS),$(TOP_DONT_USE))
 
 # PLAN
 # Die, core and macro sites follow from the tile's LEF.

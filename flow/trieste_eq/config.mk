@@ -11,6 +11,7 @@ COMMON_FLOW := $(TOP_ROOT)/flow/common
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/eq_tile/views/eq_tile.lef
 TOP_TILE_LIB_SLOW ?= $(TOP_ROOT)/build/eq_tile/views/eq_tile_slow.lib
 TOP_TILE_LIB_FAST ?= $(TOP_ROOT)/build/eq_tile/views/eq_tile_fast.lib
+TOP_TILE_GDS ?= $(TOP_ROOT)/build/eq_tile/results/asap7/eq_tile/base/6_final.gds
 TOP_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 TOP_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
@@ -66,7 +67,7 @@ export PLACE_DENSITY = 0.60
 # The detailed placement optimizer left cells off the site grid in one row
 # of the south strip (DPL-0314, DPL-0033). Legalization alone is clean.
 export ENABLE_DPO = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export TOP_CLOCK_CHAINS = 4
 
 # CLOCK TREE AND REPAIR
@@ -78,4 +79,5 @@ export SETUP_SLACK_MARGIN = 0
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/rc.tcl
-export GDS_ALLOW_EMPTY = fakeram.* eq_tile
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -44,7 +44,6 @@ set ::plan(east_margin) 10.0
 set ::plan(north_margin) 5.0
 set ::plan(macro_gap) 2.0                          ;# capture SRAMs to tile column 0
 set ::plan(coefficient_floor) 5.0                  ;# coefficient SRAMs above the die edge
-set ::plan(band) 10.0                              ;# row 0 feeders under the tiles
 
 # TILE GRID
 # Row 0 holds four tiles, rows 1 and 2 the two west columns. Tile j (lane
@@ -101,21 +100,6 @@ for { set memory 0 } { $memory < 2 } { incr memory } {
   set x [expr { $middle - 8.0 - (2 - $memory) * ($placed_w + $::plan(macro_gap)) }]
   set ::plan(coefficient_x,$memory) [plan_snap $x $::plan(grid_x)]
   set ::plan(coefficient_y,$memory) [plan_snap $::plan(coefficient_floor) $::plan(grid_y)]
-}
-
-# FEEDER REGIONS
-# Each lane's feeder sits under the input pins of its two tiles: row 0's in
-# the band of the south strip, rows 1 and 2 in the channel below them.
-for { set lane 0 } { $lane < 4 } { incr lane } {
-  lassign [lindex $::plan(tile_cells) [expr { 2 * $lane }]] row first
-  lassign [lindex $::plan(tile_cells) [expr { 2 * $lane + 1 }]] row last
-  if { $row == 0 } {
-    set bottom [expr { $::plan(row_y,0) - $::plan(band) }]
-  } else {
-    set bottom [expr { $::plan(row_y,[expr { $row - 1 }]) + $::plan(tile_h) + 1.0 }]
-  }
-  set ::plan(feeder,$lane) [list $::plan(column_x,$first) $bottom \
-    [expr { $::plan(column_x,$last) + $::plan(tile_w) }] [expr { $::plan(row_y,$row) - 1.0 }]]
 }
 
 # PINS

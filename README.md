@@ -33,7 +33,8 @@ clocks and no extracted parasitics.
 | RTL against the model | bit-exact | all 12 bench runs pass | `signoff --only bench` |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
-| top timing, routing, IR drop, DRC, LVS | specification's limits | not run yet | |
+| top placement | 1.0 ns at SS | worst slack +42 ps, no setup violation, 8,932 cells, 13.8% SLVT (ideal clocks, early tile abstract) | top_place (runs/top_place.rst) |
+| top clock tree, routing, IR drop, DRC, LVS | specification's limits | not run yet; the tree step stops in hold repair (runs/top_cts.rst) | |
 
 ## Status
 
