@@ -28,7 +28,7 @@ clocks and no extracted parasitics.
 | tile placed cells | about 24,000 planned, 48,000 limit | 25,547 (`TAPS` = 3), 26,594 after routing | tile_ci_place, tile_route_grid |
 | tile starting utilization | 58% | 58.1% in an 86.6 x 64.8 um core | tile_ci_place |
 | SLVT share, tile | at most 28% | 0.0% after placement (35.7% when synthesis could map to SLVT) | tile_ci_place, tile_taps3_place |
-| static IR drop, tile | 0.4% | 1.31% in the flow's own analysis (not met; grid being revised) | tile_route_grid |
+| static IR drop, tile | 0.4% | 0.51% VDD, 0.59% VSS in the flow's own analysis (not met) | tile_route_grid |
 | throughput | 8,000 symbols per 1,000 cycles | 8,000 | bench run workload |
 | RTL against the model | bit-exact | all 12 bench runs pass | `signoff --only bench` |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
@@ -47,7 +47,7 @@ Closed:
   exceptions pass).
 
 Open:
-- the tile's static IR drop (1.31% in the flow's analysis against 0.4%);
+- the tile's static IR drop (0.51% and 0.59% in the flow's analysis against 0.4%);
 - the top's placement (a trial floorplan and placement are pictured in runs/top_place.png, see runs/trieste_eq_floorplan.rst), its timing, clock trees, routing and GDS, and the tile's views from its routed database;
 - the full sign-off of both levels, the flat timing, scan shift and four-state simulations;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
