@@ -34,6 +34,20 @@ proc overlaps { box x0 y0 x1 y1 } {
   return [expr { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 }]
 }
 
+# Whether a routed wire has a point inside the box. The notch is the die's
+# corner, so a segment that crosses it ends inside it.
+proc wire_enters { wire x0 y0 x1 y1 } {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    lassign [$decoder getPoint] x y
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # TILES
 # Eight tiles in one orientation on a grid of 4 columns and 3 rows, the
 # north-east 2x2 empty, lanes side by side, channels of 12 um at most.
@@ -173,11 +187,8 @@ if { $notch_x == 0 } {
       }
     }
     set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      set box [$wire getBBox]
-      if { $box ne "NULL" && [overlaps $box {*}$notch] } {
-        fail "[$net getName] is routed through the notch"
-      }
+    if { $wire ne "NULL" && [wire_enters $wire {*}$notch] } {
+      fail "[$net getName] is routed through the notch"
     }
   }
 }
@@ -316,6 +327,130 @@ foreach net [$block getNets] {
       break
     }
   }
+}
+
+# RAILS
+# Every point of an M2 rail lies within 6 um of a via up from it to the M5
+# straps of its net (the straps stand 5.4 um apart), and every point of an M1
+# rail within 6 um of the M2 rail above it. A rail that runs on past the
+# straps' ends or through a macro's halo, where no via is placed, or an M1
+# rail whose M2 twin was cut short, is fed along M1 and M2 alone and drops
+# several times the grid's share.
+set reach [expr { 6.0 * $dbu }]
+set vias [dict create VDD {} VSS {}]
+set rails {}
+set lower_rails {}
+set upper_rails [dict create]
+foreach net_name { VDD VSS } {
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    fail "no supply net $net_name"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { [[$via getBottomLayer] getName] eq "M2" } {
+          dict lappend vias $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if { $layer eq "M1" && [$box getDX] > [$box getDY] } {
+        lappend lower_rails [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif { $layer eq "M2" && [$box getDX] > [$box getDY] } {
+        lappend rails [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend upper_rails "$net_name [expr { [$box yMin] + [$box yMax] }]" [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set unfed {}
+foreach rail $rails {
+  lassign $rail net_name x0 y0 x1 y1
+  set crossings {}
+  set y [expr { ($y0 + $y1) / 2 }]
+  foreach via [dict get $vias $net_name] {
+    lassign $via vx0 vy0 vx1 vy1
+    if { $vx0 >= $x0 && $vx1 <= $x1 && $vy0 <= $y && $vy1 >= $y } {
+      lappend crossings [expr { ($vx0 + $vx1) / 2 }]
+    }
+  }
+  set crossings [lsort -integer $crossings]
+  if { ![llength $crossings] } {
+    set farthest [expr { $x1 - $x0 }]
+  } else {
+    set farthest [expr { max([lindex $crossings 0] - $x0, $x1 - [lindex $crossings end]) }]
+    foreach left [lrange $crossings 0 end-1] right [lrange $crossings 1 end] {
+      set farthest [expr { max($farthest, ($right - $left) / 2) }]
+    }
+  }
+  if { $farthest > $reach } {
+    lappend unfed [list $farthest "M2 $net_name at y [um [expr { ($y0 + $y1) / 2 }]] from x [um $x0] to [um $x1]"]
+  }
+}
+foreach rail $lower_rails {
+  lassign $rail net_name x0 y0 x1 y1
+  set key "$net_name [expr { $y0 + $y1 }]"
+  set covered [expr { [dict exists $upper_rails $key] ? [lsort -integer -index 0 [dict get $upper_rails $key]] : {} }]
+  set position $x0
+  set farthest 0
+  foreach span $covered {
+    lassign $span left right
+    if { $right <= $position || $left >= $x1 } {
+      continue
+    }
+    if { $left > $position } {
+      set gap [expr { $left - $position }]
+      set farthest [expr { max($farthest, $position == $x0 ? $gap : $gap / 2) }]
+    }
+    set position [expr { max($position, $right) }]
+  }
+  if { $position < $x1 } {
+    set farthest [expr { max($farthest, $x1 - $position) }]
+  }
+  if { $farthest > $reach } {
+    lappend unfed [list $farthest "M1 $net_name at y [um [expr { ($y0 + $y1) / 2 }]] from x [um $x0] to [um $x1]"]
+  }
+}
+
+# Both edges of every row carry an M1 rail along the row's whole length, to
+# within a site at either end.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set edges [dict create]
+foreach rail $lower_rails {
+  lassign $rail net_name x0 y0 x1 y1
+  dict lappend edges [expr { ($y0 + $y1) / 2 }] [list $x0 $x1]
+}
+set bare 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    set position [$box xMin]
+    if { [dict exists $edges $edge] } {
+      foreach span [lsort -integer -index 0 [dict get $edges $edge]] {
+        lassign $span left right
+        if { $left <= $position + $site_width && $right > $position } {
+          set position $right
+        }
+      }
+    }
+    if { $position < [$box xMax] - $site_width } {
+      incr bare
+      if { $bare <= 5 } {
+        fail "row [$row getName] has no M1 rail at y [um $edge] from x [um $position] to [um [$box xMax]]"
+      }
+    }
+  }
+}
+puts "rails [llength $rails] on M2 and [llength $lower_rails] on M1, [llength $unfed] with a point over [um $reach] um from a via up, $bare row edges without a rail"
+foreach entry [lrange [lsort -integer -decreasing -index 0 $unfed] 0 9] {
+  lassign $entry farthest where
+  fail "rail $where has a point [um $farthest] um from a via up"
 }
 
 # SCAN

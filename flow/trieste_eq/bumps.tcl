@@ -4,23 +4,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BUMP SITES
-# Columns of sites alternate between VDD and VSS every 25 um, starting over
-# the capture SRAM column, and rows repeat every 50 um. The sites of each
-# rail are therefore 50 um apart both ways. Sites whose pad would reach into
-# the notch are dropped.
+# Sites lie on a 25 um grid that starts over the capture SRAM column, and
+# the rails alternate in both directions, so that the sites of each rail are
+# 50 um apart along a row or a column and both rails reach the SRAMs. Sites
+# whose pad would reach into the notch are dropped.
 set pad 16.0
-set column_pitch 25.0
-set row_pitch 50.0
+set pitch 25.0
 lassign $::plan(notch) notch_x notch_y
 set first_x [expr { $::plan(capture_x) + $::plan(capture_w) / 2.0 }]
-set rows [expr { int(($::plan(die_h) - $pad) / $row_pitch) }]
-set first_y [expr { ($::plan(die_h) - $rows * $row_pitch) / 2.0 }]
+set rows [expr { int(($::plan(die_h) - $pad) / $pitch) }]
+set first_y [expr { ($::plan(die_h) - $rows * $pitch) / 2.0 }]
 
 set sites {}
 set column 0
-for { set x $first_x } { $x <= $::plan(die_w) - $pad / 2.0 } { set x [expr { $x + $column_pitch }] } {
-  set net [expr { $column % 2 ? "VSS" : "VDD" }]
-  for { set y $first_y } { $y <= $::plan(die_h) - $pad / 2.0 } { set y [expr { $y + $row_pitch }] } {
+for { set x $first_x } { $x <= $::plan(die_w) - $pad / 2.0 } { set x [expr { $x + $pitch }] } {
+  set row 0
+  for { set y $first_y } { $y <= $::plan(die_h) - $pad / 2.0 } { set y [expr { $y + $pitch }] } {
+    set net [expr { ($column + $row) % 2 ? "VSS" : "VDD" }]
+    incr row
     if { $x + $pad / 2.0 > $notch_x && $y + $pad / 2.0 > $notch_y } {
       continue
     }

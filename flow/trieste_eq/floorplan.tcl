@@ -18,9 +18,14 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$notch_box
 }
 
+# Rows also end at the notch's west edge for four rows below it. The top's
+# M5 straps stop half a micron short of the notch's obstruction, so the rail
+# on the notch's south edge had no via to them. It was fed along M1 and M2
+# from the notch's west edge, 200 um away, and dropped 7.8%.
+set notch_guard [to_dbu [expr { 4 * $::plan(row) }]]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if { [$row_box yMax] <= [lindex $notch_box 1] || [$row_box xMax] <= [lindex $notch_box 0] } {
+  if { [$row_box yMax] <= [lindex $notch_box 1] - $notch_guard || [$row_box xMax] <= [lindex $notch_box 0] } {
     continue
   }
   set name [$row getName]

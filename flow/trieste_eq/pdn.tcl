@@ -30,13 +30,16 @@ define_pdn_grid -name tile -voltage_domains CORE -macro -cells eq_tile -halo {0.
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.16
 
 # CAPTURE SRAMS
-# Unturned, their M4 rails cross the top's M5 straps.
+# Unturned, their M4 rails cross the top's M5 straps. The halo stays inside
+# the rows' halo, so that the rail of the row next to an SRAM still crosses
+# the straps. With 2 um, rows beside the SRAMs were fed along M1 and M2 only
+# and dropped 2.6% on VSS.
 define_pdn_grid -name capture -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid capture -layers {M4 M5}
 
 # COEFFICIENT SRAMS
 # Like the capture SRAMs, their M4 rails cross the top's M5 straps.
 define_pdn_grid -name coefficient -voltage_domains CORE -macro -cells fakeram7_128x64 \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid coefficient -layers {M4 M5}
