@@ -57,10 +57,13 @@ output_budget hclk $ahb_budget 0 $ahb_outputs
 # COMPUTE RESET
 # rst_n is asserted and released at any time. Outside test mode it reaches
 # only the first flop of its synchronizer, which gets one compute period. In
-# shift it is a synchronous input like the others.
+# shift it is a synchronous input like the others. The flow keeps the hold
+# check of shift on the first flop, so that repair buffers the path there.
 set reset_first [get_cells u_reset_sync/stage1*]
 if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to $reset_first
+}
+if {$mode eq "func"} {
   set_false_path -hold -from [get_ports rst_n] -to $reset_first
 }
 

@@ -167,9 +167,42 @@ Each tile's registers see the tile pin's arrival plus the tile's own tree,
 173 to 224 ps at the slow corner and 112 to 150 ps at the fast one in its
 routed views. The top's tree has three parts. The stock tree builder buffers
 the register tree of each clock, with no balancing of its own. Each leaf
-driver whose registers arrive early is then delayed by buffers on its sink
-side, up to the 90th percentile of the drivers' mean arrivals. The tiles hang
+driver whose registers arrive early is then delayed, up to the 90th
+percentile of the drivers' mean arrivals. A driver that feeds only its
+registers gets the delay buffers at its input, so it keeps driving its own
+leaf. A driver that also feeds later branches gets them between itself and
+its registers, at the registers' centre, with a ``BUFx12f`` driving the leaf. The tiles hang
 on a branch of their own from the clock port (``clk_tile_root``, a buffer
 beside each tile pin), whose root is delayed until the middle of the tiles'
 own trees meets the registers' target. SRAM clock pins join the nearest leaf
 of the balanced register tree.
+
+Power grid
+----------
+
+The top's rows carry M1 and M2 rails, and M5 straps at a 5.4 um pitch run
+over the top's own rows and the SRAMs. M8 and M9 straps, 1.6 um wide at an
+8 um pitch for each rail, cover the die but the notch, and stacked vias drop
+them to the M5 straps and to the tiles' M5 pins. The SRAM grids keep a halo
+of 0.5 um, inside the rows' halo of 1.08 um, and the rows stop four rows
+short of the notch's south edge. In both places the last rail would otherwise
+end beyond the M5 straps and be fed along M1 and M2 alone.
+
+The mesh is fed at bump sites on a 25 um grid that starts over the capture
+SRAM column. The rails alternate along both axes, so the sites of each rail
+are 50 um apart along a row or a column and both rails reach the SRAMs. Each
+site is modelled as the M9 strap area under a 16 um pad, with a source point
+every 2 um along each strap there. Sites whose pad would reach into the notch
+are left out. ``flow/trieste_eq/bumps.tcl`` writes the points to the sign-off
+configuration.
+
+ECO
+---
+
+The top's last repair runs on the routed database, in a flow variant of its
+own (``eco``). It reads the flow's SPEF at both corners and the flow's
+constraints, in which the scan controls are free and rst_n keeps the hold
+check of shift at its synchronizer, so one pass covers both sign-off modes.
+It repairs slew to 20% under the limit and hold to 15 ps, legalizes the new
+and resized cells with every other cell locked, and reroutes the touched nets
+incrementally. The flow's final report and GDS steps then run on the result.

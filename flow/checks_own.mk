@@ -1,6 +1,7 @@
 OWN_CHECKS_WORK = $(BUILD_DIR)/own_checks
 OWN_TILE_RESULTS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base
 OWN_TOP_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/base
+OWN_TOP_FINAL_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/eco
 OWN_TILE_REPORT ?= $(BUILD_DIR)/signoff/eq_tile/report.json
 OWN_TOP_REPORT ?= $(BUILD_DIR)/signoff/trieste_eq/report.json
 OWN_STAGES ?= 3_place 4_cts 6_final
@@ -25,7 +26,7 @@ own-checks-tile:
 
 own-checks-top:
 	@mkdir -p $(OWN_CHECKS_WORK)
-	OWN_LEVEL=top OWN_RESULTS=$(OWN_TOP_RESULTS) OWN_STAGES="$(OWN_STAGES)" \
+	OWN_LEVEL=top OWN_RESULTS=$(OWN_TOP_RESULTS) OWN_FINAL_RESULTS=$(OWN_TOP_FINAL_RESULTS) OWN_STAGES="$(OWN_STAGES)" \
 	  OWN_RC=flow/trieste_eq/rc.tcl OWN_LOG_DIR=$(OWN_CHECKS_WORK)/logs \
 	  OWN_TILE_REPORT=$(OWN_TILE_REPORT) OWN_TOP_REPORT=$(OWN_TOP_REPORT) \
 	  OWN_SLOW_LIBS="$(call own_libs,$(TOP_ORFS),SLOW_LIB_FILES)" \

@@ -2,7 +2,7 @@ BUILD_DIR ?= build
 PYTHON ?= python3
 
 TILE_RESULTS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base
-TOP_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/base
+TOP_FINAL_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/eco
 SIM_CHECKS = $(BUILD_DIR)/sim_checks
 
 # Database stage of the level, and of the tile inside the top
@@ -17,7 +17,7 @@ scan-sim-tile:
 	  --out $(SIM_CHECKS)/scan_tile
 
 scan-sim-top:
-	$(PYTHON) scripts/scan_shift.py --level top --odb $(TOP_RESULTS)/$(SCAN_SIM_STAGE).odb \
+	$(PYTHON) scripts/scan_shift.py --level top --odb $(TOP_FINAL_RESULTS)/$(SCAN_SIM_STAGE).odb \
 	  --tile-odb $(TILE_RESULTS)/$(SCAN_SIM_TILE_STAGE).odb --out $(SIM_CHECKS)/scan_top
 
 # FOUR-STATE RTL

@@ -12,6 +12,13 @@ if {$level ni {tile top}} {
 }
 set design [dict get {tile eq_tile top trieste_eq} $level]
 set results [setting OWN_RESULTS build/$design/results/asap7/$design/base]
+
+# The final database may come from a later flow variant (the top's ECO).
+set final_results [setting OWN_FINAL_RESULTS $results]
+proc stage_file { stage extension } {
+  set folder [expr { $stage eq "6_final" ? $::final_results : $::results }]
+  return $folder/$stage.$extension
+}
 set clocks [dict get {tile {clk} top {clk hclk}} $level]
 set corners {slow fast}
 if {![info exists ::env(PLATFORM_DIR)]} {
@@ -195,7 +202,7 @@ proc measure_clocks {stage corners clocks} {
 if {[info exists ::env(OWN_STAGE)]} {
   set stage $::env(OWN_STAGE)
   set tasks [setting OWN_TASKS]
-  set database $results/$stage.odb
+  set database [stage_file $stage odb]
   if {![file readable $database]} {
     puts "no database $database"
     exit 1
@@ -214,13 +221,13 @@ if {[info exists ::env(OWN_STAGE)]} {
       measure_slots $block
     }
     if {"clocks" in $tasks} {
-      set constraints $results/$stage.sdc
+      set constraints [stage_file $stage sdc]
       if {![file readable $constraints]} {
         error "no constraints $constraints"
       }
       read_sdc $constraints
       set_propagated_clock [all_clocks]
-      set spef $results/$stage.spef
+      set spef [stage_file $stage spef]
       if {[file readable $spef]} {
         read_spef $spef
         measure parasitics "extracted ($stage.spef)"
@@ -358,7 +365,7 @@ set stages [setting OWN_STAGES {3_place 4_cts 6_final}]
 if {$level eq "tile"} {
   set stage [setting OWN_FLOORPLAN 2_1_floorplan]
   set name tile.utilization.$stage
-  puts "tile.$stage: $results/$stage.odb"
+  puts "tile.$stage: [stage_file $stage odb]"
   set limit "${utilization_target}+-${utilization_tolerance}%"
   set found [run_stage $stage utilization]
   if {[dict get $found status] ne "ok"} {
@@ -382,7 +389,7 @@ foreach stage $stages {
   if {[regexp {^[4-6]_} $stage]} {
     lappend tasks clocks
   }
-  puts "$level.$stage: $results/$stage.odb"
+  puts "$level.$stage: [stage_file $stage odb]"
   set found [run_stage $stage $tasks]
   if {[dict get $found status] ne "ok"} {
     puts "$level.$stage: [dict get $found status]"

@@ -2,11 +2,15 @@
 # The tree builder hangs the clock gates on its macro tree, apart from the
 # ungated registers, and its branches end up to 200 ps apart at the slow
 # corner. Each driver of register clock pins (a leaf buffer or a clock gate)
-# whose sinks arrive early gets buffers between it and those sinks, a few a
-# round, until every driver's mean arrival lies within the tolerance of the
-# target. Buffers go on the sink side because some drivers of registers also
-# feed later branches, which a buffer at their input would delay as well.
+# whose sinks arrive early is delayed, a few buffers a round, until every
+# driver's mean arrival lies within the tolerance of the target. A driver
+# that feeds only its registers is delayed at its input, so it keeps driving
+# its leaf. Some drivers of registers also feed later branches, and those get
+# the buffers between them and their registers instead, placed among the
+# registers and strong enough to drive the leaf: BUFx4 cells placed on such
+# a driver left 124 clock pins over the slew limit, one leaf 105 um long.
 set ::clock_balance_cell BUFx4_ASAP7_75t_L
+set ::clock_balance_leaf_cell BUFx12f_ASAP7_75t_L
 set ::clock_balance_count 0
 
 proc clock_sink_drivers { clock } {
@@ -69,16 +73,40 @@ proc clock_delay_driver { driver count } {
   }
 }
 
-# Buffers between a driver and its register sinks, placed on the driver.
+proc clock_driver_feeds_only_sinks { driver } {
+  set sinks {}
+  foreach pin [dict get $::clock_driver_sinks $driver] {
+    lappend sinks [get_full_name $pin]
+  }
+  set output [get_pins -of_objects $driver -filter "direction==output"]
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input && is_hierarchical==0"] {
+    if { [lsearch -exact $sinks [get_full_name $load]] >= 0 } {
+      continue
+    }
+    if { [string match clkload* [get_full_name [get_cells -of_objects $load]]] } {
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
+# Buffers between a driver and its register sinks, placed at their centre.
 proc clock_delay_sinks { driver count } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-  set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
   set sinks [dict get $::clock_driver_sinks $driver]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $sinks {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set location [list [expr { $sum_x / [llength $sinks] / $dbu }] [expr { $sum_y / [llength $sinks] / $dbu }]]
   for { set i 0 } { $i < $count } { incr i } {
     set name clkbal_$::clock_balance_count
     incr ::clock_balance_count
-    insert_buffer -buffer_cell $::clock_balance_cell -load_pins $sinks \
+    insert_buffer -buffer_cell $::clock_balance_leaf_cell -load_pins $sinks \
       -location $location -buffer_name $name -net_name ${name}_net
   }
 }
@@ -93,7 +121,11 @@ proc clock_balance { clock target tolerance step rounds } {
         continue
       }
       set count [expr { max(1, int($gap / $step)) }]
-      clock_delay_sinks $driver $count
+      if { [clock_driver_feeds_only_sinks $driver] } {
+        clock_delay_driver $driver $count
+      } else {
+        clock_delay_sinks $driver $count
+      }
       incr inserted $count
     }
     lassign [clock_spread $clock] earliest latest

@@ -64,6 +64,10 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# Repair aims 20% under the slew limit. Routed wires came out longer than
+# the placement estimate, and 18 pins ended up to 17% over it.
+export SLEW_MARGIN = 20
+
 # The detailed placement optimizer left cells off the site grid in one row
 # of the south strip (DPL-0314, DPL-0033). Legalization alone is clean.
 export ENABLE_DPO = 0
