@@ -35,10 +35,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Extracted parasitics leave less to allow for than the flow's estimates, so
+# the margins are smaller than the flow's 20% of slew and 15 ps of hold. The
+# hold margin covers the 8 ps by which sign-off read a scan input into a
+# tile worse than this session did.
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -hold -max_buffer_percent 5
+repair_design -slew_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
 
 # LEGALIZATION
 # The cells that are still as they were are locked, so only new and resized
@@ -83,9 +87,11 @@ dict for { name net } $touched {
 utl::info FLW 961 "ECO: $changed new or changed cells, [dict size $touched] nets to reroute."
 
 # ROUTING
+# Without a change the routed database stands as it is.
 global_route -end_incremental
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-detailed_route {*}$arguments
+if { $changed > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
