@@ -30,3 +30,6 @@ top_sram_tracks,trieste_eq,place,0.0575,0.00,,,,,,,0a94872,SRAM origins on the M
 top_sram_tracks,trieste_eq,cts,0.0211,0.00,0.0140,,,,,,0a94872,3900 hold buffers; clk driver means 508 to 586 ps; tile registers at 523.3 ps
 top_sram_tracks,trieste_eq,grt,,,,0,,,,,0a94872,no overflow; 301 hold buffers at global route
 top_sram_tracks,trieste_eq,final,0.0453,0.00,-0.0182,0,0,52580.8,14518,8.9,0a94872,flow report; worst hold scan_in[6] to g_tile[3]; 18 slew violations; area is the design area with macros
+top_rails,trieste_eq,place,0.0573,0.00,,,,,,,aa6627c,rows short of the notch; SRAM grid halo 0.5 um; checkerboard bumps; rail check passes
+top_rails,trieste_eq,cts,0.0170,0.00,0.0134,,,,,,aa6627c,4376 hold buffers; clk driver means 508 to 597 ps; 888 BUFx4 at driver inputs and 71 BUFx12f among registers
+top_rails,trieste_eq,grt,0.0116,0.00,0.0147,0,,,,,aa6627c,no overflow; 378 hold buffers at global route

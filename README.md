@@ -65,15 +65,23 @@ Closed:
   every bench run;
 - the tile: constraints, flow to GDS, views at each corner in a session of its own, and its full
   sign-off (SIGNOFF PASS), with its own checks, scan shift simulation and the four-state
-  simulation passing;
+  simulation passing. A clean clone at commit 808ddc4 rebuilt it with `make tile-views` to the same
+  DEF, netlist, LEF and Liberty files and a GDS of the same geometry (runs/tile_clean_rebuild.txt);
 - the top's floorplan, placement (CI places it and checks it), clock tree, routing and GDS.
 
 Open (each stands in signoff/pending with its figure):
-- the top's static drop (7.83% against 2.6%): the east tiles under the notch have bump rows only
-  below them;
-- the top's hold at the scan inputs into the tiles and at rst_n into its synchronizer in shift,
-  its 18 slew misses and its clock slew, for an ECO on the routed database;
-- a whole top sign-off run (drc and levels unfinished) and the hierarchical IR sum; `make signoff` has not been run end to end from a clean checkout;
+- the top's sign-off. The partial run on the layout of run top_sram_tracks missed IR drop
+  (7.83% VDD, 3.41% VSS against 2.6%), hold (-6.0 ps at a scan input into a tile, -79.9 ps at
+  rst_n into its synchronizer in shift), 18 slew pins and the clock slew on 124 pins. Each cause
+  was traced and fixed in the flow (runs/top_rails.rst): a row under the notch had no top rail,
+  rails beside the SRAMs had no via up inside the grid halo, balance buffers drove whole clock
+  leaves, and the flow cut the reset's hold check. Run top_rails, with these fixes and the new ECO
+  stage, was still in detailed routing at the time of this commit, so none of the fixes has been
+  measured at sign-off yet;
+- drc and levels of the top, which have not run to their end on any top layout;
+- the own checks of the top, flat timing and the scan simulation of the top on the new layout;
+- `make signoff` end to end from a clean checkout: the tile part has been rebuilt from a clean
+  clone, its top part was stopped to leave the memory to the top run above, after two routers side by side had run the machine out of memory;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
 ## Layout of the repository
@@ -104,7 +112,7 @@ and Python 3 with NumPy and pytest.
 | `make test` | the CI test command: model tests, bench at both levels, the tile and the top through placement, early sign-off of both levels, floorplan checks; ends with `ci: N passed, N failed` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make tile`, `make tile-views` | the tile through placement, to GDS, and its abstract and Liberty views |
-| `make top-place`, `make top` | the top through placement and to GDS |
+| `make top-place`, `make top` | the top through placement, and to GDS through its ECO stage |
 | `make own-checks-tile`, `make own-checks-top` | SLVT share, utilization, cells, register displacement, clock latency and skew, the hierarchical IR sum |
 | `make scan-sim-tile`, `make scan-sim-top`, `make four-state` | scan shift through every chain, and the four-state RTL simulation |
 | `make flat-timing` | flat timing of both levels in OpenSTA, SS and FF, func and shift |
