@@ -51,7 +51,7 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,518 standard cells, 8.9% SLVT (own checks, 22 of 23 items pass; the IR sum fails for want of the top's sign-off report) | top_sram_tracks, runs/own_checks_top.txt |
 | top sign-off | SIGNOFF PASS | not signed off. A run on the routed top (commit af8aaef) passed lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, lvs, power, corners, parasitics, sdc, constrained and exceptions; drc and levels had not reported when the session ended | runs/signoff_trieste_eq_partial.txt |
 | top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold -6.0 ps at FF in func (scan_in[6] into a tile) and -79.9 ps at SS in shift (rst_n into its synchronizer) | top sign-off (partial) |
-| top static IR drop | 2.6% | 7.83% VDD, 3.41% VSS at the 56 bump sites (not met) | top sign-off (partial) |
+| top static IR drop | 2.6% | 1.37% VDD, 1.17% VSS at 112 bump sites (7.83% and 3.41% on top_sram_tracks) | top sign-off on top_rails before the ECO |
 | top slew, clock slew | Liberty limit, 60 ps on clock pins | 18 pins over 320 ps (worst 373 ps); clock slew 171 ps on 124 of 1,941 clock pins (not met) | top sign-off (partial) |
 | top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the placed top | scan shift simulation |
 | flat timing, both levels routed | no violation | SS func +37 ps setup, +5 ps hold; FF func hold -2.6 ps and shift hold -48 ps (SS), -42 ps (FF) on one endpoint each | runs/flat_timing.txt |
@@ -70,14 +70,14 @@ Closed:
 - the top's floorplan, placement (CI places it and checks it), clock tree, routing and GDS.
 
 Open (each stands in signoff/pending with its figure):
-- the top's sign-off. The partial run on the layout of run top_sram_tracks missed IR drop
-  (7.83% VDD, 3.41% VSS against 2.6%), hold (-6.0 ps at a scan input into a tile, -79.9 ps at
-  rst_n into its synchronizer in shift), 18 slew pins and the clock slew on 124 pins. Each cause
-  was traced and fixed in the flow (runs/top_rails.rst): a row under the notch had no top rail,
-  rails beside the SRAMs had no via up inside the grid halo, balance buffers drove whole clock
-  leaves, and the flow cut the reset's hold check. Run top_rails, with these fixes and the new ECO
-  stage, was still in detailed routing at the time of this commit, so none of the fixes has been
-  measured at sign-off yet;
+- the top's sign-off. On the routed top of run top_rails, before its ECO stage, sign-off passes
+  IR drop (1.37% VDD, 1.17% VSS against 2.6%; 7.83% and 3.41% before), the reset's hold in shift,
+  lvs, routing, power and the other checks it had finished (runs/signoff_trieste_eq_top_rails_base.txt).
+  It misses hold on scan inputs of the feeders by up to 12.6 ps and slew on 10 pins, which the ECO
+  stage repairs (its result was being routed at the time of this commit), and clock slew: 173 ps
+  on 91 clock pins against 60 ps. The tree builder legalized the leaf buffers of the feeders'
+  window-gate trees in a channel up to 115 um from their registers; those drivers must be moved
+  to their registers after the tree, which no run has tried yet;
 - drc and levels of the top, which have not run to their end on any top layout;
 - the own checks of the top, flat timing and the scan simulation of the top on the new layout;
 - `make signoff` end to end from a clean checkout: the tile part has been rebuilt from a clean
