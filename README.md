@@ -10,10 +10,10 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-![routed top](runs/top_routed.png)
+![routed top](runs/top_rails_routed.png)
 
-The routed top (run top_sram_tracks, commit 0a94872), 431 x 259 um, with the notch empty
-and the eight hardened tiles on their grid.
+The routed top (run top_rails, flow at commit aa6627c, before its ECO stage), 431 x 259 um,
+with the notch empty and the eight hardened tiles on their grid.
 
 ![routed tile](runs/tile_routed.png)
 
@@ -53,8 +53,8 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold -6.0 ps at FF in func (scan_in[6] into a tile) and -79.9 ps at SS in shift (rst_n into its synchronizer) | top sign-off (partial) |
 | top static IR drop | 2.6% | 1.37% VDD, 1.17% VSS at 112 bump sites (7.83% and 3.41% on top_sram_tracks) | top sign-off on top_rails before the ECO |
 | top slew, clock slew | Liberty limit, 60 ps on clock pins | 18 pins over 320 ps (worst 373 ps); clock slew 171 ps on 124 of 1,941 clock pins (not met) | top sign-off (partial) |
-| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the placed top | scan shift simulation |
-| flat timing, both levels routed | no violation | SS func +37 ps setup, +5 ps hold; FF func hold -2.6 ps and shift hold -48 ps (SS), -42 ps (FF) on one endpoint each | runs/flat_timing.txt |
+| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_rails before the ECO, runs/top_rails_base_checks.txt |
+| flat timing, both levels routed | no violation | SS func +37 ps setup, -13 ps hold, FF func -5 ps hold (scan inputs of the feeders); shift passes at SS and FF | top_rails before the ECO, runs/top_rails_base_checks.txt |
 
 ## Status
 
