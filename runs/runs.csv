@@ -33,3 +33,4 @@ top_sram_tracks,trieste_eq,final,0.0453,0.00,-0.0182,0,0,52580.8,14518,8.9,0a948
 top_rails,trieste_eq,place,0.0573,0.00,,,,,,,aa6627c,rows short of the notch; SRAM grid halo 0.5 um; checkerboard bumps; rail check passes
 top_rails,trieste_eq,cts,0.0170,0.00,0.0134,,,,,,aa6627c,4376 hold buffers; clk driver means 508 to 597 ps; 888 BUFx4 at driver inputs and 71 BUFx12f among registers
 top_rails,trieste_eq,grt,0.0116,0.00,0.0147,0,,,,,aa6627c,no overflow; 378 hold buffers at global route
+top_rails,trieste_eq,final,0.0496,0.00,-0.0126,0,0,,,,aa6627c,flow report before the ECO; IR 1.37%/1.17% at sign-off; 10 slew pins; clock slew 173 ps on 91 pins

@@ -66,3 +66,36 @@ second iteration. It was started again from the global route alone::
 
 The six that stayed are spacing and one short on M2 and M3 in the south
 strip, between x = 109 and 169 um, beside the coefficient SRAMs.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its sixth iteration, on stubborn tiles, cleared them. The restarted router
+took about 3 h 25 min on 8 threads, most of it beside other runs.
+
+Routed result before the ECO
+----------------------------
+
+The flow's final report (flow mode, its SPEF read once) gave +49.6 ps of
+setup, -12.6 ps of hold and 10 slew violations. Sign-off on this layout
+(runs/signoff_trieste_eq_top_rails_base.txt):
+
+=========================  ======================  =======================
+check                      top_sram_tracks         top_rails, before ECO
+=========================  ======================  =======================
+IR drop VDD / VSS          7.83% / 3.41%           1.37% / 1.17%
+hold, shift, SS            -79.9 ps (rst_n)        -12.6 ps (scan input)
+hold, func, FF             -6.0 ps                 -5.5 ps
+slew pins over 320 ps      18 (worst 373 ps)       10 (worst 381 ps)
+clock pins over 60 ps, TT  124 (171 ps)            91 (173 ps)
+=========================  ======================  =======================
+
+The reset path now passes in shift, and the drop is well inside its share.
+The clock slew moved little. Its worst pins, in ``g_feeder[1]``, hang on a
+leaf whose BUFx24 the tree builder legalized at (80.6, 100.7) um, in the
+channel above tile row 0, while its 15 registers sit at (125 to 130, 30 to
+36) um; every buffer above it stands in the same channel. The balance
+buffers were a second cause, not the first. The fix, moving each leaf
+driver to its registers' centre after the tree, has not been run.
+
+The ECO stage on this layout found 17 slew and 36 hold endpoints inside its
+margins and changed 39 cells (14 hold buffers, 5 resized), then rerouted 78
+nets. That routing was still in progress when this record was written.
