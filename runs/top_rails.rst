@@ -99,3 +99,18 @@ driver to its registers' centre after the tree, has not been run.
 The ECO stage on this layout found 17 slew and 36 hold endpoints inside its
 margins and changed 39 cells (14 hold buffers, 5 resized), then rerouted 78
 nets. That routing was still in progress when this record was written.
+
+Whole sign-off before the ECO
+-----------------------------
+
+The run ended SIGNOFF FAIL with 24 checks passed. levels and ir failed only
+on pending rows that the run still held. drc sampled 229 of the die's 1,144
+windows and found one rule broken 1,860 times::
+
+    fail rule/M6.W.2: 1860 of 'Max. vertical width of M6 : 640nm' at (147.37, 23.08)
+
+The markers lie on the stacked vias from the M5 straps up to the 1.6 um M8
+straps (the first at a VSS M8 strap, 22.0 to 23.6 um), whose M6 pads take
+the M8 strap's full height. The grid must limit those arrays to 0.64 um on
+M6, or narrow M8 where it crosses M5, and the top must be run again from
+its floorplan. No run has tried that yet.

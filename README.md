@@ -24,7 +24,8 @@ with M5 supply straps at a 1.35 um pitch.
 
 The tile is signed off: `signoff run signoff/eq_tile.toml` gave SIGNOFF PASS on the
 layout of run tile_route_1p35 (sign-off started at commit 91cec68, verdict in
-runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off.
+runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off. Its figures
+come from run top_rails (flow at commit aa6627c) unless a row names run top_sram_tracks.
 Figures come from the runs named; runs/runs.csv gives the commit of each.
 
 | target | limit | measured | run |
@@ -47,12 +48,13 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top placement | 1.0 ns at SS | worst slack +56.7 ps, ideal clocks, routed tile views; floorplan check passes | top_cts_balanced |
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
+| top DRC | no class of error beyond a stock block's | 1,860 markers of M6.W.2 on the M5 to M8 via stacks (not met) | top_rails before the ECO |
 | top routing and GDS | no router violation | routed with 0 violations, GDS written; flow report +45.3 ps setup, -18.2 ps hold (scan_in[6] into a tile), 18 slew violations | top_sram_tracks (runs/top_route.rst) |
 | top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,518 standard cells, 8.9% SLVT (own checks, 22 of 23 items pass; the IR sum fails for want of the top's sign-off report) | top_sram_tracks, runs/own_checks_top.txt |
-| top sign-off | SIGNOFF PASS | not signed off. A run on the routed top (commit af8aaef) passed lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, routing, lvs, power, corners, parasitics, sdc, constrained and exceptions; drc and levels had not reported when the session ended | runs/signoff_trieste_eq_partial.txt |
-| top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold -6.0 ps at FF in func (scan_in[6] into a tile) and -79.9 ps at SS in shift (rst_n into its synchronizer) | top sign-off (partial) |
+| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_rails before the ECO: SIGNOFF FAIL, 24 checks passed; misses in drc (M6.W.2), clock slew, hold and slew | runs/signoff_trieste_eq_top_rails_base.txt |
+| top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold -12.6 ps at SS, -5.5 ps at FF on scan inputs of the feeders (the ECO repairs them, not yet signed off) | top_rails before the ECO |
 | top static IR drop | 2.6% | 1.37% VDD, 1.17% VSS at 112 bump sites (7.83% and 3.41% on top_sram_tracks) | top sign-off on top_rails before the ECO |
-| top slew, clock slew | Liberty limit, 60 ps on clock pins | 18 pins over 320 ps (worst 373 ps); clock slew 171 ps on 124 of 1,941 clock pins (not met) | top sign-off (partial) |
+| top slew, clock slew | Liberty limit, 60 ps on clock pins | 10 pins over 320 ps (worst 381 ps); clock slew 173 ps on 91 of 1,941 clock pins (not met) | top_rails before the ECO |
 | top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_rails before the ECO, runs/top_rails_base_checks.txt |
 | flat timing, both levels routed | no violation | SS func +37 ps setup, -13 ps hold, FF func -5 ps hold (scan inputs of the feeders); shift passes at SS and FF | top_rails before the ECO, runs/top_rails_base_checks.txt |
 
@@ -70,18 +72,23 @@ Closed:
 - the top's floorplan, placement (CI places it and checks it), clock tree, routing and GDS.
 
 Open (each stands in signoff/pending with its figure):
-- the top's sign-off. On the routed top of run top_rails, before its ECO stage, sign-off passes
-  IR drop (1.37% VDD, 1.17% VSS against 2.6%; 7.83% and 3.41% before), the reset's hold in shift,
-  lvs, routing, power and the other checks it had finished (runs/signoff_trieste_eq_top_rails_base.txt).
-  It misses hold on scan inputs of the feeders by up to 12.6 ps and slew on 10 pins, which the ECO
-  stage repairs (its result was being routed at the time of this commit), and clock slew: 173 ps
-  on 91 clock pins against 60 ps. The tree builder legalized the leaf buffers of the feeders'
-  window-gate trees in a channel up to 115 um from their registers; those drivers must be moved
-  to their registers after the tree, which no run has tried yet;
-- drc and levels of the top, which have not run to their end on any top layout;
-- the own checks of the top, flat timing and the scan simulation of the top on the new layout;
-- `make signoff` end to end from a clean checkout: the tile part has been rebuilt from a clean
-  clone, its top part was stopped to leave the memory to the top run above, after two routers side by side had run the machine out of memory;
+- the top's sign-off. A whole run on the routed top of run top_rails, before its ECO stage, ended
+  SIGNOFF FAIL with 24 checks passed (runs/signoff_trieste_eq_top_rails_base.txt). IR drop now
+  passes (1.37% VDD, 1.17% VSS against 2.6%; 7.83% and 3.41% before), as do the reset's hold in
+  shift, levels, lvs, routing, power, gatesim, mutants and coverage. It misses:
+  - drc: 1,860 markers of M6.W.2 (M6 at most 640 nm wide) on the stacked vias from the M5 straps
+    to the 1.6 um M8 straps, which needs a change to the grid and a new run from the floorplan;
+  - clock slew, 173 ps against 60 ps on 91 clock pins: the tree builder legalized the leaf buffers
+    of the feeders' window-gate trees in a channel up to 115 um from their registers, and the fix
+    (moving each leaf driver to its registers after the tree) has not been run;
+  - hold on scan inputs of the feeders (up to -12.6 ps) and slew on 10 pins. The ECO stage repairs
+    both (39 cells changed); its routing had not finished when the session ended, so the ECO's
+    database has not been signed off;
+- the own checks of the top on the new layout, and the ECO's database in flat timing and the scan
+  simulation (both ran on the layout before the ECO);
+- `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically;
+  its top part was stopped to leave the memory to the top run, after two routers side by side had
+  run the machine out of memory;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
 ## Layout of the repository
