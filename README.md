@@ -50,7 +50,7 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
 | top DRC | no class of error beyond a stock block's | 1,860 markers of M6.W.2 on the M5 to M8 via stacks (not met) | top_rails before the ECO |
 | top routing and GDS | no router violation | routed with 0 violations, GDS written; flow report +45.3 ps setup, -18.2 ps hold (scan_in[6] into a tile), 18 slew violations | top_sram_tracks (runs/top_route.rst) |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,518 standard cells, 8.9% SLVT (own checks, 22 of 23 items pass; the IR sum fails for want of the top's sign-off report) | top_sram_tracks, runs/own_checks_top.txt |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 15,094 standard cells, 8.56% SLVT; own checks 23 of 23 pass, IR sum 1.51% against 3% | top_rails before the ECO, runs/own_checks_top.txt |
 | top sign-off | SIGNOFF PASS | not signed off. Whole run on top_rails before the ECO: SIGNOFF FAIL, 24 checks passed; misses in drc (M6.W.2), clock slew, hold and slew | runs/signoff_trieste_eq_top_rails_base.txt |
 | top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold -12.6 ps at SS, -5.5 ps at FF on scan inputs of the feeders (the ECO repairs them, not yet signed off) | top_rails before the ECO |
 | top static IR drop | 2.6% | 1.37% VDD, 1.17% VSS at 112 bump sites (7.83% and 3.41% on top_sram_tracks) | top sign-off on top_rails before the ECO |
@@ -84,8 +84,8 @@ Open (each stands in signoff/pending with its figure):
   - hold on scan inputs of the feeders (up to -12.6 ps) and slew on 10 pins. The ECO stage repairs
     both (39 cells changed); its routing had not finished when the session ended, so the ECO's
     database has not been signed off;
-- the own checks of the top on the new layout, and the ECO's database in flat timing and the scan
-  simulation (both ran on the layout before the ECO);
+- the ECO's database in the own checks, flat timing and the scan simulation, which ran on the
+  layout before the ECO (own checks 23 of 23 pass, IR sum 1.51% against 3%, runs/own_checks_top.txt);
 - `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically;
   its top part was stopped to leave the memory to the top run, after two routers side by side had
   run the machine out of memory;
