@@ -6,8 +6,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/trieste_eq/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_PLAN_MK = $(TOP_WORK)/plan.mk
 
-# Threads of every top stage, pinned so that runs repeat.
-TOP_THREADS ?= 8
+# Threads of every top stage, pinned so that runs repeat. Twelve of the
+# fifteen cores: the top runs alone, since its detailed route takes 20 GB.
+TOP_THREADS ?= 12
 
 # TILE VIEWS
 TOP_TILE_VIEWS ?= $(BUILD_DIR)/eq_tile/views

@@ -140,3 +140,74 @@ proc clock_balance { clock target tolerance step rounds } {
   utl::info FLW 951 [format "Clock %s balanced: driver means %.1f to %.1f ps, target %.1f ps." \
     $clock $earliest $latest $target]
 }
+
+# LEAF DRIVERS
+# The tree builder places each level of a gated tree at the centre of the
+# branch it serves, and a feeder's window registers lie in several groups
+# across the die. One leaf buffer of a window-gate tree stood in a channel
+# 114 um from its 15 registers and drove them all over that distance, at
+# 173 ps of slew against 60. A buffer that drives only registers is moved to
+# their centre. The wire it leaves behind is split by BUFx12f repeaters, the
+# first where the buffer stood, so its parent's net keeps its length, and
+# no repeater drives more than the given reach.
+proc clock_move_leaf_drivers { clock limit reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set repeaters 0
+  dict for { driver arrivals } [clock_sink_drivers $clock] {
+    if { ![string match BUF* [get_property $driver ref_name]] } {
+      continue
+    }
+    if { ![clock_driver_feeds_only_sinks $driver] } {
+      continue
+    }
+    set sinks [dict get $::clock_driver_sinks $driver]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $sinks {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set centre_x [expr { round($sum_x / [llength $sinks]) }]
+    set centre_y [expr { round($sum_y / [llength $sinks]) }]
+    set inst [sta::sta_to_db_inst $driver]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr { double(abs($centre_x - $old_x) + abs($centre_y - $old_y)) / $dbu }]
+    if { $distance <= $limit } {
+      continue
+    }
+    # Repeaters from the centre back to the old place, each ahead of the
+    # one inserted before it.
+    set count [expr { $distance < $reach / 2.0 ? 0 : int(ceil($distance / $reach)) }]
+    set input [clock_driver_input $driver]
+    for { set k [expr { $count - 1 }] } { $k >= 0 } { incr k -1 } {
+      set x [expr { ($old_x + ($centre_x - $old_x) * double($k) / $count) / $dbu }]
+      set y [expr { ($old_y + ($centre_y - $old_y) * double($k) / $count) / $dbu }]
+      set name clkleaf_$::clock_balance_count
+      incr ::clock_balance_count
+      insert_buffer -buffer_cell $::clock_balance_leaf_cell -load_pins $input \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      # insert_buffer appends a number to the name, so the new buffer is
+      # found as the driver of the pin's net.
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] \
+        -filter "direction==output"]]
+      set input [get_pins -of_objects $buffer -filter "lib_pin_name==A"]
+      incr repeaters
+    }
+    set output [get_pins -of_objects $driver -filter "direction==output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input && is_hierarchical==0"] {
+      set cell [get_cells -of_objects $load]
+      if { [string match clkload* [get_full_name $cell]] } {
+        [sta::sta_to_db_inst $cell] setLocation $centre_x $centre_y
+      }
+    }
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    incr moved
+    utl::info FLW 955 [format "%s moved %.1f um to its %d registers, %d repeaters." \
+      [get_full_name $driver] $distance [llength $sinks] $count]
+  }
+  utl::info FLW 956 "Clock $clock: $moved leaf drivers moved, $repeaters repeaters."
+}

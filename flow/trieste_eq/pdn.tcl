@@ -19,15 +19,18 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # M5 reaches M8 by stacked vias. Their cuts are spread out, because pdngen's
-# default arrays break the kit's via spacing above M6.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.16
+# default arrays break the kit's via spacing above M6. An array is at most
+# four cuts tall: the M6 pad of a stack spans the array, and one that spanned
+# the whole 1.6 um M8 strap was 1.49 um tall, against the deck's M6 width of
+# at most 0.64 um (M6.W.2). Four rows give 0.53 um.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.16 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # The tiles' supply pins are their M5 straps. The mesh drops to them by
 # stacked vias wherever an M8 strap crosses one.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells eq_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.16
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.16 -max_rows 4
 
 # CAPTURE SRAMS
 # Unturned, their M4 rails cross the top's M5 straps. The halo stays inside

@@ -14,6 +14,14 @@ $root_input connect [[$block findBTerm clk] getNet]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# LEAF DRIVERS
+# Leaf buffers go to their registers before the branches are lined up
+# (clock_balance.tcl): more than 20 um away, a buffer is moved, with a
+# repeater for every 60 um of the wire that it leaves behind.
+foreach clock { clk hclk } {
+  clock_move_leaf_drivers $clock 20 60
+}
 estimate_parasitics -placement
 
 # TILE BRANCH
