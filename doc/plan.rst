@@ -166,7 +166,14 @@ Clock tree
 Each tile's registers see the tile pin's arrival plus the tile's own tree,
 173 to 224 ps at the slow corner and 112 to 150 ps at the fast one in its
 routed views. The top's tree has three parts. The stock tree builder buffers
-the register tree of each clock, with no balancing of its own. Each leaf
+the register tree of each clock, with no balancing of its own. It places
+each level of a gated tree at the centre of the branch that it serves, and a
+feeder's window registers lie in groups across the south strip, so leaf
+buffers of the window-gate trees stood up to 114 um from their registers and
+drove them over that distance. Each buffer that drives only registers and
+stands more than 20 um from their centre is therefore moved there after the
+tree, with a ``BUFx12f`` repeater for every 60 um of the wire that it leaves
+behind, the first where it stood. Each leaf
 driver whose registers arrive early is then delayed, up to the 90th
 percentile of the drivers' mean arrivals. A driver that feeds only its
 registers gets the delay buffers at its input, so it keeps driving its own
@@ -183,7 +190,10 @@ Power grid
 The top's rows carry M1 and M2 rails, and M5 straps at a 5.4 um pitch run
 over the top's own rows and the SRAMs. M8 and M9 straps, 1.6 um wide at an
 8 um pitch for each rail, cover the die but the notch, and stacked vias drop
-them to the M5 straps and to the tiles' M5 pins. The SRAM grids keep a halo
+them to the M5 straps and to the tiles' M5 pins. Each stack is at most four
+cuts tall (0.16 um pitch), which keeps its M6 pad at 0.53 um, inside the
+deck's M6 width of 0.64 um; a stack as tall as the 1.6 um strap broke that
+rule at every crossing. The SRAM grids keep a halo
 of 0.5 um, inside the rows' halo of 1.08 um, and the rows stop four rows
 short of the notch's south edge. In both places the last rail would otherwise
 end beyond the M5 straps and be fed along M1 and M2 alone.
@@ -203,6 +213,7 @@ The top's last repair runs on the routed database, in a flow variant of its
 own (``eco``). It reads the flow's SPEF at both corners and the flow's
 constraints, in which the scan controls are free and rst_n keeps the hold
 check of shift at its synchronizer, so one pass covers both sign-off modes.
-It repairs slew to 20% under the limit and hold to 15 ps, legalizes the new
+With extracted parasitics it allows less than the flow's estimates do: it
+repairs slew to 5% under the limit and hold to 10 ps, legalizes the new
 and resized cells with every other cell locked, and reroutes the touched nets
 incrementally. The flow's final report and GDS steps then run on the result.
