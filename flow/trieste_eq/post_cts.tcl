@@ -14,6 +14,7 @@ $root_input connect [[$block findBTerm clk] getNet]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # LEAF DRIVERS
 # Leaf buffers go to their registers before the branches are lined up
