@@ -34,3 +34,7 @@ top_rails,trieste_eq,place,0.0573,0.00,,,,,,,aa6627c,rows short of the notch; SR
 top_rails,trieste_eq,cts,0.0170,0.00,0.0134,,,,,,aa6627c,4376 hold buffers; clk driver means 508 to 597 ps; 888 BUFx4 at driver inputs and 71 BUFx12f among registers
 top_rails,trieste_eq,grt,0.0116,0.00,0.0147,0,,,,,aa6627c,no overflow; 378 hold buffers at global route
 top_rails,trieste_eq,final,0.0496,0.00,-0.0126,0,0,,,,aa6627c,flow report before the ECO; IR 1.37%/1.17% at sign-off; 10 slew pins; clock slew 173 ps on 91 pins
+top_leaf,trieste_eq,place,0.0553,0.00,,,,,8958,13.79,7b27aa3,four-cut M5 to M8 via stacks; floorplan check passes
+top_leaf,trieste_eq,cts,0.0254,0.00,0.0126,,,,14857,8.75,06345ec,20 leaf drivers moved with 23 repeaters; 4502 hold buffers; clk driver means 508 to 625 ps
+top_leaf,trieste_eq,grt,0.0042,0.00,0.0150,0,,,,,06345ec,no overflow; 534 hold buffers at global route
+top_leaf,trieste_eq,final,0.0762,0.00,-0.0080,0,0,52670,15425,8.38,06345ec,flow report before the ECO; sign-off hold -5.4 ps FF on 1 endpoint; 11 slew pins; clock slew 73.2 ps on 5 pins; IR 1.86%/1.64%

@@ -10,9 +10,9 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-![routed top](runs/top_rails_routed.png)
+![routed top](runs/top_leaf_routed.png)
 
-The routed top (run top_rails, flow at commit aa6627c, before its ECO stage), 431 x 259 um,
+The routed top (run top_leaf, flow at commit 06345ec, before its ECO stage), 431 x 259 um,
 with the notch empty and the eight hardened tiles on their grid.
 
 ![routed tile](runs/tile_routed.png)
@@ -25,7 +25,7 @@ with M5 supply straps at a 1.35 um pitch.
 The tile is signed off: `signoff run signoff/eq_tile.toml` gave SIGNOFF PASS on the
 layout of run tile_route_1p35 (sign-off started at commit 91cec68, verdict in
 runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off. Its figures
-come from run top_rails (flow at commit aa6627c) unless a row names run top_sram_tracks.
+come from run top_leaf (flow at commit 06345ec, runs/top_leaf.rst) unless a row names another run.
 Figures come from the runs named; runs/runs.csv gives the commit of each.
 
 | target | limit | measured | run |
@@ -48,15 +48,15 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top placement | 1.0 ns at SS | worst slack +56.7 ps, ideal clocks, routed tile views; floorplan check passes | top_cts_balanced |
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
-| top DRC | no class of error beyond a stock block's | 1,860 markers of M6.W.2 on the M5 to M8 via stacks (not met) | top_rails before the ECO |
-| top routing and GDS | no router violation | routed with 0 violations, GDS written; flow report +45.3 ps setup, -18.2 ps hold (scan_in[6] into a tile), 18 slew violations | top_sram_tracks (runs/top_route.rst) |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 15,094 standard cells, 8.56% SLVT; own checks 23 of 23 pass, IR sum 1.51% against 3% | top_rails before the ECO, runs/own_checks_top.txt |
-| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_rails before the ECO: SIGNOFF FAIL, 24 checks passed; misses in drc (M6.W.2), clock slew, hold and slew | runs/signoff_trieste_eq_top_rails_base.txt |
-| top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold -12.6 ps at SS, -5.5 ps at FF on scan inputs of the feeders (the ECO repairs them, not yet signed off) | top_rails before the ECO |
-| top static IR drop | 2.6% | 1.37% VDD, 1.17% VSS at 112 bump sites (7.83% and 3.41% on top_sram_tracks) | top sign-off on top_rails before the ECO |
-| top slew, clock slew | Liberty limit, 60 ps on clock pins | 10 pins over 320 ps (worst 381 ps); clock slew 173 ps on 91 of 1,941 clock pins (not met) | top_rails before the ECO |
-| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_rails before the ECO, runs/top_rails_base_checks.txt |
-| flat timing, both levels routed | no violation | SS func +37 ps setup, -13 ps hold, FF func -5 ps hold (scan inputs of the feeders); shift passes at SS and FF | top_rails before the ECO, runs/top_rails_base_checks.txt |
+| top DRC | no class of error beyond a stock block's | 1,860 markers of M6.W.2 on the M5 to M8 via stacks on top_rails; top_leaf's stacks are four cuts (M6 pads 0.53 um against 0.64), its drc still running | top_rails, top_leaf before the ECO |
+| top routing and GDS | no router violation | routed with 0 violations in 2 h 04 min on 12 threads, GDS written; flow report +76.2 ps setup, -8.0 ps hold, 11 slew violations | top_leaf before the ECO |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 15,425 standard cells, 8.38% SLVT; own checks 22 of 23 pass, the IR sum failing until sign-off's report is written (1.51% against 3% on top_rails, runs/own_checks_top.txt) | top_leaf before the ECO, runs/top_leaf_base_checks.txt |
+| top sign-off | SIGNOFF PASS | not signed off. Run on top_leaf before the ECO, still in drc, mutants and levels: ir, lvs, routing, grid, power, gatesim, bench and coverage pass; hold, slew and clock slew open | runs/signoff_trieste_eq_top_leaf_base.txt |
+| top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold met at SS and TT, -5.4 ps at FF on one scan input of u_input (-12.6 ps on 8 endpoints on top_rails) | top_leaf before the ECO |
+| top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top sign-off on top_leaf before the ECO |
+| top slew, clock slew | Liberty limit, 60 ps on clock pins | 11 pins over 320 ps (worst 365 ps); clock slew 73.2 ps on 5 of 1,941 register clock pins (173 ps on 91 on top_rails); not met | top_leaf before the ECO |
+| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_leaf before the ECO, runs/top_leaf_base_checks.txt |
+| flat timing, both levels routed | no violation | FF func -5 ps hold on one scan input of u_input; SS func (+37 ps setup, +19 ps hold) and shift at SS and FF pass | top_leaf before the ECO, runs/top_leaf_base_checks.txt |
 
 ## Status
 
@@ -72,23 +72,25 @@ Closed:
 - the top's floorplan, placement (CI places it and checks it), clock tree, routing and GDS.
 
 Open (each stands in signoff/pending with its figure):
-- the top's sign-off. A whole run on the routed top of run top_rails, before its ECO stage, ended
-  SIGNOFF FAIL with 24 checks passed (runs/signoff_trieste_eq_top_rails_base.txt). IR drop now
-  passes (1.37% VDD, 1.17% VSS against 2.6%; 7.83% and 3.41% before), as do the reset's hold in
-  shift, levels, lvs, routing, power, gatesim, mutants and coverage. It misses:
-  - drc: 1,860 markers of M6.W.2 (M6 at most 640 nm wide) on the stacked vias from the M5 straps
-    to the 1.6 um M8 straps, which needs a change to the grid and a new run from the floorplan;
-  - clock slew, 173 ps against 60 ps on 91 clock pins: the tree builder legalized the leaf buffers
-    of the feeders' window-gate trees in a channel up to 115 um from their registers, and the fix
-    (moving each leaf driver to its registers after the tree) has not been run;
-  - hold on scan inputs of the feeders (up to -12.6 ps) and slew on 10 pins. The ECO stage repairs
-    both (39 cells changed); its routing had not finished when the session ended, so the ECO's
-    database has not been signed off;
-- the ECO's database in the own checks, flat timing and the scan simulation, which ran on the
-  layout before the ECO (own checks 23 of 23 pass, IR sum 1.51% against 3%, runs/own_checks_top.txt);
-- `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically;
-  its top part was stopped to leave the memory to the top run, after two routers side by side had
-  run the machine out of memory;
+- the top's sign-off. Run top_leaf rebuilt the top from its floorplan with four-cut via stacks
+  from M5 to M8 and the clock leaf drivers moved to their registers (runs/top_leaf.rst). Its
+  sign-off before the ECO stage was still in drc, mutants and levels when this was written
+  (runs/signoff_trieste_eq_top_leaf_base.txt); so far ir (1.86% VDD, 1.64% VSS against 2.6%),
+  lvs, routing, grid, power, gatesim, bench, coverage and the timing of every setup check pass.
+  It misses:
+  - hold at FF on one scan input (-5.4 ps) and slew on 11 pins (worst 365 ps), which the ECO stage
+    repairs (54 cells changed); its routing re-walks the whole die and had not finished;
+  - clock slew, 73.2 ps against 60 ps on 5 register clock pins (173 ps on 91 before): a leaf that
+    also drives a capture SRAM's clock pin, and one window-gate leaf 67 um across. A reading at TT
+    also finds clock-gate inputs of u_output up to 125 ps behind 148 um of wire, which sign-off's
+    register count leaves out. The fix (a buffer for each SRAM clock pin, repeaters on clock wires
+    over about 60 um) has not been run;
+  - drc on the new stacks: not yet read (1,860 markers of M6.W.2 on run top_rails);
+- the ECO's database in the sign-off, own checks, flat timing and the scan simulation, which ran on
+  the layout before the ECO;
+- `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically; a
+  top run takes about 3 h (2 h of it in detailed routing) and 21 GB, and was not repeated in a clean
+  clone;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
 ## Layout of the repository
