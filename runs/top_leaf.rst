@@ -123,6 +123,22 @@ run needs a clock buffer of its own for each SRAM clock pin, and repeaters
 on every clock wire longer than about 60 um ahead of the balance. Neither
 has been run.
 
+ECO stage
+---------
+
 The ECO stage on this layout read the same misses (hold -5.4 ps, 11 slew),
-changed 54 cells and rerouted 108 nets; its detailed routing, which walks
-the whole die again, was still running when this was written.
+changed 54 cells and marked 108 nets for rerouting. Its detailed route walks
+the whole die again, and did not converge: 2,642 violations after its first
+pass and 2,563 after its second (1,788 of them M1 spacing, 767 M2 spacing),
+where the full route had gone from 5,890 to 839. Twelve minutes into the
+third pass it stopped::
+
+    [ERROR DRT-1231] Pin u_sequencer/tile_coef_wdata\[52\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 94 DRT-1231
+
+``make top`` therefore fails at the ECO, and the ECO's database does not
+exist. The pin belongs to a register whose nets the ECO did not touch. The
+stage needs to destroy the wires of every net on the cells beside each
+changed cell, not only on the changed cells, and its M1 spacing markers
+need reading before another try, since nothing is routed on M1. Neither has
+been done.

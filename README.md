@@ -78,16 +78,18 @@ Open (each stands in signoff/pending with its figure):
   (runs/signoff_trieste_eq_top_leaf_base.txt); so far ir (1.86% VDD, 1.64% VSS against 2.6%),
   lvs, routing, grid, power, gatesim, bench, coverage and the timing of every setup check pass.
   It misses:
-  - hold at FF on one scan input (-5.4 ps) and slew on 11 pins (worst 365 ps), which the ECO stage
-    repairs (54 cells changed); its routing re-walks the whole die and had not finished;
+  - hold at FF on one scan input (-5.4 ps) and slew on 11 pins (worst 365 ps). The ECO stage
+    changed 54 cells for them, but its detailed route, which walks the whole die again, left 2,563
+    violations after two passes and then stopped with DRT-1231 (a pin without access point on a
+    net that it had not touched), so `make top` fails at the ECO and no repaired database exists;
   - clock slew, 73.2 ps against 60 ps on 5 register clock pins (173 ps on 91 before): a leaf that
     also drives a capture SRAM's clock pin, and one window-gate leaf 67 um across. A reading at TT
     also finds clock-gate inputs of u_output up to 125 ps behind 148 um of wire, which sign-off's
     register count leaves out. The fix (a buffer for each SRAM clock pin, repeaters on clock wires
     over about 60 um) has not been run;
   - drc on the new stacks: not yet read (1,860 markers of M6.W.2 on run top_rails);
-- the ECO's database in the sign-off, own checks, flat timing and the scan simulation, which ran on
-  the layout before the ECO;
+- an ECO stage that routes: it must destroy the wires of the nets beside each changed cell too,
+  and its M1 spacing markers (1,788, where nothing is routed on M1) need reading;
 - `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically; a
   top run takes about 3 h (2 h of it in detailed routing) and 21 GB, and was not repeated in a clean
   clone;
@@ -121,7 +123,7 @@ and Python 3 with NumPy and pytest.
 | `make test` | the CI test command: model tests, bench at both levels, the tile and the top through placement, early sign-off of both levels, floorplan checks; ends with `ci: N passed, N failed` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make tile`, `make tile-views` | the tile through placement, to GDS, and its abstract and Liberty views |
-| `make top-place`, `make top` | the top through placement, and to GDS through its ECO stage |
+| `make top-place`, `make top` | the top through placement, and to GDS through its ECO stage (the ECO's routing currently stops with DRT-1231: see Status) |
 | `make own-checks-tile`, `make own-checks-top` | SLVT share, utilization, cells, register displacement, clock latency and skew, the hierarchical IR sum |
 | `make scan-sim-tile`, `make scan-sim-top`, `make four-state` | scan shift through every chain, and the four-state RTL simulation |
 | `make flat-timing` | flat timing of both levels in OpenSTA, SS and FF, func and shift |
