@@ -48,10 +48,10 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top placement | 1.0 ns at SS | worst slack +56.7 ps, ideal clocks, routed tile views; floorplan check passes | top_cts_balanced |
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
-| top DRC | no class of error beyond a stock block's | 1,860 markers of M6.W.2 on the M5 to M8 via stacks on top_rails; top_leaf's stacks are four cuts (M6 pads 0.53 um against 0.64), its drc still running | top_rails, top_leaf before the ECO |
+| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64) | top sign-off on top_leaf before the ECO |
 | top routing and GDS | no router violation | routed with 0 violations in 2 h 04 min on 12 threads, GDS written; flow report +76.2 ps setup, -8.0 ps hold, 11 slew violations | top_leaf before the ECO |
 | top cells and SLVT share | 24,000 limit, at most 28% SLVT | 15,425 standard cells, 8.38% SLVT; own checks 22 of 23 pass, the IR sum failing until sign-off's report is written (1.51% against 3% on top_rails, runs/own_checks_top.txt) | top_leaf before the ECO, runs/top_leaf_base_checks.txt |
-| top sign-off | SIGNOFF PASS | not signed off. Run on top_leaf before the ECO, still in drc, mutants and levels: ir, lvs, routing, grid, power, gatesim, bench and coverage pass; hold, slew and clock slew open | runs/signoff_trieste_eq_top_leaf_base.txt |
+| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed (drc, ir, levels, lvs, routing, mutants among them); open: hold at FF, slew, clock slew, record | runs/signoff_trieste_eq_top_leaf_base.txt |
 | top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold met at SS and TT, -5.4 ps at FF on one scan input of u_input (-12.6 ps on 8 endpoints on top_rails) | top_leaf before the ECO |
 | top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top sign-off on top_leaf before the ECO |
 | top slew, clock slew | Liberty limit, 60 ps on clock pins | 11 pins over 320 ps (worst 365 ps); clock slew 73.2 ps on 5 of 1,941 register clock pins (173 ps on 91 on top_rails); not met | top_leaf before the ECO |
@@ -73,10 +73,11 @@ Closed:
 
 Open (each stands in signoff/pending with its figure):
 - the top's sign-off. Run top_leaf rebuilt the top from its floorplan with four-cut via stacks
-  from M5 to M8 and the clock leaf drivers moved to their registers (runs/top_leaf.rst). Its
-  sign-off before the ECO stage was still in drc, mutants and levels when this was written
-  (runs/signoff_trieste_eq_top_leaf_base.txt); so far ir (1.86% VDD, 1.64% VSS against 2.6%),
-  lvs, routing, grid, power, gatesim, bench, coverage and the timing of every setup check pass.
+  from M5 to M8 and the clock leaf drivers moved to their registers (runs/top_leaf.rst). A whole
+  sign-off of it before the ECO stage ended SIGNOFF FAIL with 26 checks passed
+  (runs/signoff_trieste_eq_top_leaf_base.txt): drc now passes (1,860 markers of M6.W.2 before), as
+  do ir (1.86% VDD, 1.64% VSS against 2.6%), levels, lvs, routing, grid, power, gatesim, mutants,
+  bench, coverage and every setup check.
   It misses:
   - hold at FF on one scan input (-5.4 ps) and slew on 11 pins (worst 365 ps). The ECO stage
     changed 54 cells for them, but its detailed route, which walks the whole die again, left 2,563
@@ -87,7 +88,6 @@ Open (each stands in signoff/pending with its figure):
     also finds clock-gate inputs of u_output up to 125 ps behind 148 um of wire, which sign-off's
     register count leaves out. The fix (a buffer for each SRAM clock pin, repeaters on clock wires
     over about 60 um) has not been run;
-  - drc on the new stacks: not yet read (1,860 markers of M6.W.2 on run top_rails);
 - an ECO stage that routes: it must destroy the wires of the nets beside each changed cell too,
   and its M1 spacing markers (1,788, where nothing is routed on M1) need reading;
 - `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically; a
