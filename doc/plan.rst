@@ -181,8 +181,33 @@ leaf. A driver that also feeds later branches gets them between itself and
 its registers, at the registers' centre, with a ``BUFx12f`` driving the leaf. The tiles hang
 on a branch of their own from the clock port (``clk_tile_root``, a buffer
 beside each tile pin), whose root is delayed until the middle of the tiles'
-own trees meets the registers' target. SRAM clock pins join the nearest leaf
-of the balanced register tree.
+own trees meets the registers' target.
+
+Two shapes still gave clock slew over the limit on the routed top. A leaf
+whose registers spread more than 40 um along one side is cut in two along
+that side, once before the balance and once after it, and a copy of its
+driver on the same input net drives the second half, so both halves keep
+the driver's arrival; a 67 um leaf had reached 61 ps at the typical corner.
+Each SRAM clock pin gets a copy of the nearest leaf buffer of its clock's
+ungated register tree, on that leaf's input and placed at the pin, so the
+SRAM is clocked with the registers around it; hung on the leaf itself, the
+pin's 25 fF had taken that leaf's registers to 73 ps. Repeaters on every
+clock wire longer than 60 um were tried as well and dropped: they made the
+window-gate branches of the feeders the latest (up to 725 ps of mean arrival
+against a target of 564 ps), which left -134 ps of hold before repair and
+took 6,725 hold buffers.
+
+Slow signal nets
+----------------
+
+Long nets between tiles came out slower once routed than either estimate
+read them: a ``BUFx2`` on a 195 um wire read 251 ps of slew at placement,
+275 ps after global routing and 345 ps extracted, against the 320 ps limit,
+and the resizer left such drivers as they were. After the tree, every signal
+driver over 200 ps at placement gets a ``BUFx4f`` halfway to the loads in the
+far half of its net. The hold repair after the tree aims at 20 ps rather
+than the flow's 15 ps, since one scan input lost 20 ps between global and
+detailed routing.
 
 Power grid
 ----------
@@ -217,3 +242,9 @@ With extracted parasitics it allows less than the flow's estimates do: it
 repairs slew to 5% under the limit and hold to 10 ps, legalizes the new
 and resized cells with every other cell locked, and reroutes the touched nets
 incrementally. The flow's final report and GDS steps then run on the result.
+The repair runs only when the routed database misses a limit (negative
+setup or hold slack, or a slew or capacitance violation); otherwise the
+database passes through unchanged. Its incremental detailed route is not
+yet sound: on run top_leaf it walked the whole die, left 2,563 violations
+after two passes and stopped with DRT-1231, and its resizer read wire-load
+models (EST-0027) rather than the extracted parasitics.

@@ -211,3 +211,87 @@ proc clock_move_leaf_drivers { clock limit reach } {
   }
   utl::info FLW 956 "Clock $clock: $moved leaf drivers moved, $repeaters repeaters."
 }
+
+# A copy of a clock buffer on the same input net, placed at the given point
+# and driving the given sinks, so the sinks keep the buffer's arrival and
+# the buffer's own wire gets shorter.
+proc clock_clone_driver { driver sinks x y } {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst $driver]
+  set name clkclone_$::clock_balance_count
+  incr ::clock_balance_count
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$clone findITerm Y] connect $net
+  foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation [expr { round($x) }] [expr { round($y) }]
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
+# The centre of a pin's shapes, in database units.
+proc clock_pin_location { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# WIDE LEAVES
+# A leaf driver stands at its registers' centre, but a leaf whose registers
+# spread wider than the span still reached 61 ps of slew at the typical
+# corner on a 67 um leaf. Such a leaf is cut in two along its longer side,
+# and a copy of its driver on the same input drives the second half, so both
+# halves keep the driver's arrival.
+proc clock_split_wide_leaves { clock span } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  dict for { driver arrivals } [clock_sink_drivers $clock] {
+    if { ![string match BUF* [get_property $driver ref_name]] } {
+      continue
+    }
+    if { ![clock_driver_feeds_only_sinks $driver] } {
+      continue
+    }
+    set sinks {}
+    foreach pin [dict get $::clock_driver_sinks $driver] {
+      lassign [clock_pin_location $pin] x y
+      lappend sinks [list $pin $x $y]
+    }
+    set xs [lsort -integer [lmap entry $sinks { lindex $entry 1 }]]
+    set ys [lsort -integer [lmap entry $sinks { lindex $entry 2 }]]
+    set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+    set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+    if { max($width, $height) <= $span * $dbu || [llength $sinks] < 2 } {
+      continue
+    }
+    set axis [expr { $width >= $height ? 1 : 2 }]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr { [llength $sinks] / 2 }]
+    set parts [list [lrange $sinks 0 [expr { $half - 1 }]] [lrange $sinks $half end]]
+    set centres {}
+    foreach part $parts {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $part {
+        set sum_x [expr { $sum_x + [lindex $entry 1] }]
+        set sum_y [expr { $sum_y + [lindex $entry 2] }]
+      }
+      lappend centres [list [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }]]
+    }
+    set inst [sta::sta_to_db_inst $driver]
+    lassign [lindex $centres 0] x y
+    $inst setLocation [expr { round($x) }] [expr { round($y) }]
+    lassign [lindex $centres 1] x y
+    clock_clone_driver $driver [lmap entry [lindex $parts 1] { lindex $entry 0 }] $x $y
+    incr split
+    utl::info FLW 959 [format "%s: leaf %.1f x %.1f um with %d registers cut in two." \
+      [get_full_name $driver] [expr { double($width) / $dbu }] [expr { double($height) / $dbu }] [llength $sinks]]
+  }
+  utl::info FLW 962 "Clock $clock: $split wide leaves cut in two."
+}

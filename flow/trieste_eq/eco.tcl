@@ -39,28 +39,39 @@ foreach inst [$block getInsts] {
 # the margins are smaller than the flow's 20% of slew and 15 ps of hold. The
 # hold margin covers the 8 ps by which sign-off read a scan input into a
 # tile worse than this session did.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
+# The repair runs only when the routed database misses a limit: with the
+# margins alone as a reason, the ECO would reroute a clean database, and its
+# detailed route takes as long as the first one.
+set misses [expr { [sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0
+                   || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 }]
+if { $misses } {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 5 -verbose
+  repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5 -verbose
+} else {
+  utl::info FLW 967 "ECO: the routed database meets every limit, nothing to repair."
+}
 
 # LEGALIZATION
 # The cells that are still as they were are locked, so only new and resized
 # cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if { $misses } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # TOUCHED NETS
 set touched [dict create]
@@ -88,12 +99,14 @@ utl::info FLW 961 "ECO: $changed new or changed cells, [dict size $touched] nets
 
 # ROUTING
 # Without a change the routed database stands as it is.
-global_route -end_incremental
-if { $changed > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+if { $misses } {
+  global_route -end_incremental
+  if { $changed > 0 } {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -25,6 +25,14 @@ foreach clock { clk hclk } {
 }
 estimate_parasitics -placement
 
+# WIDE LEAVES
+# Before the branches are lined up, every leaf wider than 40 um is cut in
+# two (clock_balance.tcl).
+foreach clock { clk hclk } {
+  clock_split_wide_leaves $clock 40
+}
+estimate_parasitics -placement
+
 # TILE BRANCH
 # A tile's registers see the tile pin's arrival plus the tile's own tree,
 # whose earliest and latest paths its Liberty gives. The branch root is
@@ -87,6 +95,12 @@ set ::clock_target(hclk) [lindex $means [expr { [llength $means] * 9 / 10 }]]
 foreach clock { clk hclk } {
   clock_balance $clock $::clock_target($clock) 15 30 10
 }
+# Balance buffers placed among the registers of a driver that also feeds
+# other branches drive all those registers, up to 67 um apart.
+foreach clock { clk hclk } {
+  clock_split_wide_leaves $clock 40
+}
+estimate_parasitics -placement
 
 # TILE BRANCH ROOT DELAY
 set root_cell [get_cells clk_tile_root]
@@ -105,8 +119,10 @@ foreach pin [get_pins g_tile*/clk] {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf of its clock's ungated register
-# tree, so it is clocked with the registers around it.
+# Each SRAM clock pin gets a copy of the nearest leaf buffer of its clock's
+# ungated register tree, on the same input and placed at the pin, so it is
+# clocked with the registers around it. Hung on the leaf itself, the pin's
+# 25 fF took that leaf's registers to 73 ps of slew at the typical corner.
 foreach entry $::sram_clock_pins {
   lassign $entry sram root
   lassign [[[$sram findITerm clk] getBBox] ll] pin_x pin_y
@@ -126,13 +142,85 @@ foreach entry $::sram_clock_pins {
   if { $best eq "" } {
     utl::error FLW 941 "No leaf buffer of $root for [$sram getName]."
   }
-  foreach iterm [$best getITerms] {
-    if { [$iterm isOutputSignal] } {
-      [$sram findITerm clk] connect [$iterm getNet]
-      utl::info FLW 942 "[$sram getName] clocked from [$best getName], [expr { $best_distance / 1000.0 }] um away."
+  set clone [clock_clone_driver [get_cells [$best getName]] {} $pin_x $pin_y]
+  [$sram findITerm clk] connect [[$clone findITerm Y] getNet]
+  utl::info FLW 942 "[$sram getName] clocked from [$clone getName], a copy of [$best getName] [expr { $best_distance / 1000.0 }] um away."
+}
+
+# SLOW SIGNAL NETS
+# Routed wires came out slower than both estimates: a BUFx2 that placement
+# put on a 195 um wire between two tiles read 251 ps of slew at placement,
+# 275 ps after global routing and 345 ps extracted, against 320 ps. Every
+# signal driver over 200 ps at placement gets a BUFx4f halfway to the loads
+# in the far half of its net, which then drive from there. This is done
+# once: within the session the drivers' slews read the same after the
+# buffers went in, and three rounds put 751 buffers on 256 nets.
+proc repair_slow_drivers { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set slow {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $pin eq "" } {
+        utl::error FLW 963 "No timing pin for [$inst getName]/[[$iterm getMTerm] getName]."
+      }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      if { $slew > $limit } {
+        lappend slow [list $pin $slew]
+      }
     }
   }
+  set count 0
+  foreach entry $slow {
+    lassign $entry pin slew
+    lassign [clock_pin_location $pin] driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input && is_hierarchical==0"] {
+      if { [get_cells -of_objects $load] eq "NULL" } {
+        continue
+      }
+      lassign [clock_pin_location $load] x y
+      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      lappend loads [list $load $x $y $distance]
+      set farthest [expr { max($farthest, $distance) }]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load_entry $loads {
+      lassign $load_entry load x y distance
+      if { $distance >= $farthest / 2.0 } {
+        lappend far $load
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set x [expr { ($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu }]
+    set y [expr { ($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu }]
+    set name slow_$count
+    incr count
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 964 [format "%s at %.0f ps: a buffer for %d of %d loads, %.1f um away." \
+      [get_full_name $pin] $slew [llength $far] [llength $loads] [expr { $farthest / double($dbu) }]]
+  }
+  estimate_parasitics -placement
+  utl::info FLW 966 "[llength $slow] slow drivers, $count buffers."
 }
+repair_slow_drivers 200
 
 # TIMING REPAIR AFTER THE TREE
 estimate_parasitics -placement
@@ -143,7 +231,14 @@ repair_timing_helper -setup
 # next one's scan input, one or two buffers each on 1,900 flops. The stock
 # bound of 20% of the instances stopped the repair at 3,510 buffers with
 # +12 ps left against the 15 ps margin.
+# The hold margin here is 20 ps rather than the flow's 15 ps: one scan input
+# went from +15 ps after global routing to -5.4 ps at the fast corner once
+# routed, and a hold miss after routing costs a second detailed route. The
+# repair after global routing keeps the flow's margin.
+set flow_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper -hold -max_buffer_percent 40
+set ::env(HOLD_SLACK_MARGIN) $flow_hold_margin
 
 detailed_placement
 check_placement -verbose
