@@ -61,3 +61,68 @@ as the worst, on the second half of a cut window-gate leaf that still spans
 70 um (``clkclone_1004_net``), and 44.5 ps on ``clknet_leaf_24_clk``, which
 read 40.8 ps extracted on run top_leaf. ``clknet_leaf_7_clk`` is no longer
 among the worst. This is not sign-off's reading, which comes below.
+
+Detailed routing
+----------------
+
+The router ran alone on 12 threads and took 2 h 53 min (peak 21.7 GB),
+against 2 h 04 min on run top_leaf; two violations held on through two
+guide-tile passes and most of a stubborn-tile pass::
+
+    [INFO DRT-0199]   Number of violations = 5751.
+    [INFO DRT-0199]   Number of violations = 968.
+    [INFO DRT-0199]   Number of violations = 712.
+    [INFO DRT-0199]   Number of violations = 30.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report gives +89.9 ps of setup and one slew violation
+(``u_sequencer/_2037_/A``, 321.2 ps); the design area is 52,757 um2 (48%).
+The picture is ``runs/top_split_routed.png``.
+
+ECO stage
+---------
+
+The ECO stage read the routed database at both corners with the flow's SPEF:
++82.8 ps setup, -9.9 ps hold (``u_sequencer/tile_coef_sel[3]`` SE, then
+``u_input/sample_data[118]`` SI at -5.6 ps and three ``u_input`` data inputs
+at -5 ps), one slew violation. It therefore repaired (1 buffer for slew, 168
+hold buffers, 169 cells and 338 nets) and started its detailed route, which
+walks the whole die as on run top_leaf. Its resizer again read wire-load
+models (EST-0027). With no sign that this route converges (2,563 violations
+after two passes and DRT-1231 on run top_leaf) and three hours for a full
+one, it was stopped in track assignment. ``make top`` on this layout
+therefore does not finish, and everything below is read on the base
+variant, the routed database before the ECO.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run`` with [files] pointed at the base variant and ``--only
+slack,clocks,electrical,ir`` (-j 12, 8 minutes; no sign-off by its own
+terms):
+
+=============================  ======================  ======================
+check                          top_leaf, before ECO    top_split, before ECO
+=============================  ======================  ======================
+setup, worst of every corner   met                     met, +107.8 ps
+hold, func and shift           -5.4 ps FF, 1 end       -5.6 ps FF, -0.4 ps TT, 1 end
+slew pins over 320 ps          11 (worst 365 ps)       1 (321.2 ps)
+register clock pins over 60    5 (73.2 ps)             0 (worst 45.8 ps)
+clock port skew, clk           0.032 ns at TT          0.026 ns at TT (0.05)
+IR drop VDD / VSS              1.86% / 1.64%           1.86% / 1.64%, pass
+=============================  ======================  ======================
+
+clocks failed only on its pending row, which the run no longer needs; the
+row has been removed. The hold miss is the same endpoint as on run
+top_leaf. The scan output of ``g_feeder[3].u_feeder/window_x[5]`` goes
+straight into the scan input with no hold buffer, the launch clock arrives
+at 307.5 ps and the capture clock at 364.3 ps at FF. On the capture side
+``wire6397`` (BUFx16f) drives about 130 um of wire to the first balance
+buffer in front of ``clkbuf_leaf_7_clk``, 79.6 ps for that stage against
+15 ps for the next ones: one of the long clock wires that the dropped
+repeaters were to split. After global routing the flow read this path with
+its 15 ps margin, so the extracted wire is the difference. The slew pin is
+an input on a net that none of the slow-driver buffers reached.
