@@ -38,3 +38,6 @@ top_leaf,trieste_eq,place,0.0553,0.00,,,,,8958,13.79,7b27aa3,four-cut M5 to M8 v
 top_leaf,trieste_eq,cts,0.0254,0.00,0.0126,,,,14857,8.75,06345ec,20 leaf drivers moved with 23 repeaters; 4502 hold buffers; clk driver means 508 to 625 ps
 top_leaf,trieste_eq,grt,0.0042,0.00,0.0150,0,,,,,06345ec,no overflow; 534 hold buffers at global route
 top_leaf,trieste_eq,final,0.0762,0.00,-0.0080,0,0,52670,15425,8.38,06345ec,flow report before the ECO; sign-off hold -5.4 ps FF on 1 endpoint; 11 slew pins; clock slew 73.2 ps on 5 pins; IR 1.86%/1.64%
+top_split,trieste_eq,cts,0.0257,0.00,0.0137,,,,16102,8.09,4b2b0b6,SRAM clock pins on copies of leaf buffers; 11 leaves cut in two; 255 slow-driver buffers; 5469 hold buffers (20 ps margin); clk driver means 508 to 630 ps
+top_split,trieste_eq,grt,0.0066,0.00,0.0151,0,,,,,4b2b0b6,no overflow; 23 slew buffers and 292 hold buffers at global route
+top_split,trieste_eq,final,0.1078,0.00,-0.0056,0,0,52757,16417,7.94,4b2b0b6,routed in 2 h 53 min; sign-off (slack clocks electrical ir only) hold -5.6 ps FF on 1 endpoint; 1 slew pin 321 ps; clock slew 45.8 ps passes; IR 1.86%/1.64%; ECO stopped in its detailed route

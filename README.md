@@ -10,9 +10,9 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-![routed top](runs/top_leaf_routed.png)
+![routed top](runs/top_split_routed.png)
 
-The routed top (run top_leaf, flow at commit 06345ec, before its ECO stage), 431 x 259 um,
+The routed top (run top_split, flow at commit 4b2b0b6, before its ECO stage), 431 x 259 um,
 with the notch empty and the eight hardened tiles on their grid.
 
 ![routed tile](runs/tile_routed.png)
@@ -25,7 +25,7 @@ with M5 supply straps at a 1.35 um pitch.
 The tile is signed off: `signoff run signoff/eq_tile.toml` gave SIGNOFF PASS on the
 layout of run tile_route_1p35 (sign-off started at commit 91cec68, verdict in
 runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off. Its figures
-come from run top_leaf (flow at commit 06345ec, runs/top_leaf.rst) unless a row names another run.
+come from run top_split (flow at commit 4b2b0b6, runs/top_split.rst) unless a row names another run.
 Figures come from the runs named; runs/runs.csv gives the commit of each.
 
 | target | limit | measured | run |
@@ -48,15 +48,15 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top placement | 1.0 ns at SS | worst slack +56.7 ps, ideal clocks, routed tile views; floorplan check passes | top_cts_balanced |
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
-| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64) | top sign-off on top_leaf before the ECO |
-| top routing and GDS | no router violation | routed with 0 violations in 2 h 04 min on 12 threads, GDS written; flow report +76.2 ps setup, -8.0 ps hold, 11 slew violations | top_leaf before the ECO |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 15,425 standard cells, 8.38% SLVT; own checks 23 of 23 pass, IR sum 2.00% against 3% | top_leaf before the ECO, runs/own_checks_top.txt |
-| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed (drc, ir, levels, lvs, routing, mutants among them); open: hold at FF, slew, clock slew, record | runs/signoff_trieste_eq_top_leaf_base.txt |
-| top setup and hold, 5% OCV | no violation | setup met in every mode and corner; hold met at SS and TT, -5.4 ps at FF on one scan input of u_input (-12.6 ps on 8 endpoints on top_rails) | top_leaf before the ECO |
-| top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top sign-off on top_leaf before the ECO |
-| top slew, clock slew | Liberty limit, 60 ps on clock pins | 11 pins over 320 ps (worst 365 ps); clock slew 73.2 ps on 5 of 1,941 register clock pins (173 ps on 91 on top_rails); not met | top_leaf before the ECO |
-| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_leaf before the ECO, runs/top_leaf_base_checks.txt |
-| flat timing, both levels routed | no violation | FF func -5 ps hold on one scan input of u_input; SS func (+37 ps setup, +19 ps hold) and shift at SS and FF pass | top_leaf before the ECO, runs/top_leaf_base_checks.txt |
+| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows on top_leaf (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64); not run on top_split | top sign-off on top_leaf before the ECO |
+| top routing and GDS | no router violation | routed with 0 violations in 2 h 53 min on 12 threads, GDS written; flow report +89.9 ps setup, 1 slew violation; the ECO stage's reading -9.9 ps hold | top_split before the ECO |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,417 standard cells, 7.94% SLVT; own checks 23 of 23 pass, IR sum 2.01% against 3% | top_split before the ECO, runs/own_checks_top.txt |
+| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed (drc, ir, levels, lvs, routing, mutants among them); on top_split only slack, clocks, electrical and ir were run: clocks and ir pass, hold and slew open; record open | runs/signoff_trieste_eq_top_leaf_base.txt, runs/top_split.rst |
+| top setup and hold, 5% OCV | no violation | setup met in every mode and corner (+107.8 ps); hold met at SS, -5.6 ps at FF and -0.4 ps at TT on one scan input of u_input (-5.4 ps at FF on top_leaf) | top_split before the ECO, sign-off slack |
+| top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top_split before the ECO, sign-off ir |
+| top slew, clock slew | Liberty limit, 60 ps on clock pins | 1 pin over 320 ps (321.2 ps; 11 up to 365 ps on top_leaf), not met; clock slew met, 45.8 ps worst of 1,941 register clock pins (73.2 ps on 5 on top_leaf) | top_split before the ECO, sign-off electrical and clocks |
+| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_split before the ECO, runs/top_split_base_checks.txt |
+| flat timing, both levels routed | no violation | FF func -6 ps hold among the top's own paths; SS func (+37 ps setup, +8 ps hold) and shift at SS and FF pass | top_split before the ECO, runs/top_split_base_checks.txt |
 
 ## Status
 
@@ -72,26 +72,30 @@ Closed:
 - the top's floorplan, placement (CI places it and checks it), clock tree, routing and GDS.
 
 Open (each stands in signoff/pending with its figure):
-- the top's sign-off. Run top_leaf rebuilt the top from its floorplan with four-cut via stacks
-  from M5 to M8 and the clock leaf drivers moved to their registers (runs/top_leaf.rst). A whole
-  sign-off of it before the ECO stage ended SIGNOFF FAIL with 26 checks passed
-  (runs/signoff_trieste_eq_top_leaf_base.txt): drc now passes (1,860 markers of M6.W.2 before), as
-  do ir (1.86% VDD, 1.64% VSS against 2.6%), levels, lvs, routing, grid, power, gatesim, mutants,
-  bench, coverage and every setup check.
-  It misses:
-  - hold at FF on one scan input (-5.4 ps) and slew on 11 pins (worst 365 ps). The ECO stage
-    changed 54 cells for them, but its detailed route, which walks the whole die again, left 2,563
-    violations after two passes and then stopped with DRT-1231 (a pin without access point on a
-    net that it had not touched), so `make top` fails at the ECO and no repaired database exists;
-  - clock slew, 73.2 ps against 60 ps on 5 register clock pins (173 ps on 91 before): a leaf that
-    also drives a capture SRAM's clock pin, and one window-gate leaf 67 um across. A reading at TT
-    also finds clock-gate inputs of u_output up to 125 ps behind 148 um of wire, which sign-off's
-    register count leaves out. The fix (a buffer for each SRAM clock pin, repeaters on clock wires
-    over about 60 um) has not been run;
-- an ECO stage that routes: it must destroy the wires of the nets beside each changed cell too,
-  and its M1 spacing markers (1,788, where nothing is routed on M1) need reading;
+- the top's sign-off. Run top_split (runs/top_split.rst) rebuilt the top from its placement with a
+  copy of the nearest leaf buffer at each SRAM clock pin, leaves wider than 40 um cut in two, a
+  BUFx4f halfway on every signal driver over 200 ps of slew at placement and hold aimed at 20 ps
+  after the tree. It routed with 0 violations. Sign-off was run on it for slack, clocks,
+  electrical and ir only (on the database before the ECO): clock slew now passes (45.8 ps worst,
+  73.2 ps on 5 pins before) and ir passes (1.86% VDD, 1.64% VSS). It misses:
+  - hold on one scan input of u_input, -5.6 ps at FF and -0.4 ps at TT (the same endpoint as on
+    top_leaf): the capture clock comes 57 ps after the launch through about 130 um of clock wire
+    from a repair buffer (wire6397) to the leaf's first balance buffer;
+  - slew on 1 pin, 321.2 ps against 320 ps (11 pins up to 365 ps on top_leaf).
+
+  drc, lvs, routing, levels and the other checks were last run whole on top_leaf (SIGNOFF FAIL,
+  26 passed, runs/signoff_trieste_eq_top_leaf_base.txt); they were not rerun on top_split;
+- an ECO stage that routes. It now repairs only a routed database that misses a limit. On
+  top_split it found the misses above, changed 169 cells and began a detailed route of the whole
+  die, which was stopped: on top_leaf that route left 2,563 violations after two passes and ended
+  with DRT-1231. Its resizer also reads wire-load models (EST-0027) rather than the extracted
+  parasitics. `make top` therefore does not finish on this layout;
+- the long clock wires left by the tree builder's repair (up to 148 um, 125 ps at a clock-gate
+  input at TT): repeaters on every clock wire over 60 um made the feeders' window-gate branches
+  late by 160 ps and were dropped; they need a balance that can also speed a branch up;
+- a whole top sign-off run with `--record`: none has been made;
 - `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically; a
-  top run takes about 3 h (2 h of it in detailed routing) and 21 GB, and was not repeated in a clean
+  top run takes about 3.5 h (up to 2 h 53 min of it in detailed routing) and 22 GB, and was not repeated in a clean
   clone;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
