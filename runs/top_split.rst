@@ -126,3 +126,10 @@ buffer in front of ``clkbuf_leaf_7_clk``, 79.6 ps for that stage against
 repeaters were to split. After global routing the flow read this path with
 its 15 ps margin, so the extracted wire is the difference. The slew pin is
 an input on a net that none of the slow-driver buffers reached.
+
+A second run, ``--only drc,lvs,routing`` (-j 11, 40 minutes), passed all
+three: drc in the 229 sampled windows of 1,144 (114,965 markers in the 16
+rules that stock blocks break too, not judged), lvs (metal and vias traced to
+the cells' pins; the SRAMs as LEF black boxes, the tiles not checked inside)
+and routing (5 of 5 items). levels, mutants, gatesim and the other checks were
+not rerun on this layout.

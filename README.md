@@ -48,10 +48,10 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top placement | 1.0 ns at SS | worst slack +56.7 ps, ideal clocks, routed tile views; floorplan check passes | top_cts_balanced |
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
-| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows on top_leaf (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64); not run on top_split | top sign-off on top_leaf before the ECO |
+| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64); lvs and routing pass too | top_split before the ECO, sign-off drc, lvs, routing |
 | top routing and GDS | no router violation | routed with 0 violations in 2 h 53 min on 12 threads, GDS written; flow report +89.9 ps setup, 1 slew violation; the ECO stage's reading -9.9 ps hold | top_split before the ECO |
 | top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,417 standard cells, 7.94% SLVT; own checks 23 of 23 pass, IR sum 2.01% against 3% | top_split before the ECO, runs/own_checks_top.txt |
-| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed (drc, ir, levels, lvs, routing, mutants among them); on top_split only slack, clocks, electrical and ir were run: clocks and ir pass, hold and slew open; record open | runs/signoff_trieste_eq_top_leaf_base.txt, runs/top_split.rst |
+| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed (drc, ir, levels, lvs, routing, mutants among them); on top_split only slack, clocks, electrical, ir, drc, lvs and routing were run: clocks, ir, drc, lvs and routing pass, hold and slew open; record open | runs/signoff_trieste_eq_top_leaf_base.txt, runs/top_split.rst |
 | top setup and hold, 5% OCV | no violation | setup met in every mode and corner (+107.8 ps); hold met at SS, -5.6 ps at FF and -0.4 ps at TT on one scan input of u_input (-5.4 ps at FF on top_leaf) | top_split before the ECO, sign-off slack |
 | top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top_split before the ECO, sign-off ir |
 | top slew, clock slew | Liberty limit, 60 ps on clock pins | 1 pin over 320 ps (321.2 ps; 11 up to 365 ps on top_leaf), not met; clock slew met, 45.8 ps worst of 1,941 register clock pins (73.2 ps on 5 on top_leaf) | top_split before the ECO, sign-off electrical and clocks |
@@ -83,8 +83,9 @@ Open (each stands in signoff/pending with its figure):
     from a repair buffer (wire6397) to the leaf's first balance buffer;
   - slew on 1 pin, 321.2 ps against 320 ps (11 pins up to 365 ps on top_leaf).
 
-  drc, lvs, routing, levels and the other checks were last run whole on top_leaf (SIGNOFF FAIL,
-  26 passed, runs/signoff_trieste_eq_top_leaf_base.txt); they were not rerun on top_split;
+  drc (229 sampled windows), lvs and routing also pass on top_split. levels, mutants, gatesim and
+  the other checks were last run whole on top_leaf (SIGNOFF FAIL, 26 passed,
+  runs/signoff_trieste_eq_top_leaf_base.txt) and were not rerun on top_split;
 - an ECO stage that routes. It now repairs only a routed database that misses a limit. On
   top_split it found the misses above, changed 169 cells and began a detailed route of the whole
   die, which was stopped: on top_leaf that route left 2,563 violations after two passes and ended
