@@ -234,17 +234,28 @@ configuration.
 ECO
 ---
 
-The top's last repair runs on the routed database, in a flow variant of its
-own (``eco``). It reads the flow's SPEF at both corners and the flow's
-constraints, in which the scan controls are free and rst_n keeps the hold
-check of shift at its synchronizer, so one pass covers both sign-off modes.
-With extracted parasitics it allows less than the flow's estimates do: it
-repairs slew to 5% under the limit and hold to 10 ps, legalizes the new
-and resized cells with every other cell locked, and reroutes the touched nets
-incrementally. The flow's final report and GDS steps then run on the result.
-The repair runs only when the routed database misses a limit (negative
-setup or hold slack, or a slew or capacitance violation); otherwise the
-database passes through unchanged. Its incremental detailed route is not
-yet sound: on run top_leaf it walked the whole die, left 2,563 violations
-after two passes and stopped with DRT-1231, and its resizer read wire-load
-models (EST-0027) rather than the extracted parasitics.
+The top's last repair runs on the routed database in the detailed route's
+own session (``flow/trieste_eq/eco_route.tcl``, the flow's hook after the
+detailed route). The router keeps its view of the design within a session
+and, called again, reroutes only what changed, as it does after antenna
+repair. A routed database read back in a new session is routed again from
+the guides over its old wires: on run top_leaf such an ECO walked the whole
+die, left 2,563 violations after two passes and stopped with DRT-1231.
+
+The ECO extracts the routed database with the flow's extraction rules and
+reads the result at both corners with the flow's constraints, in which the
+scan controls are free and rst_n keeps the hold check of shift at its
+synchronizer, so one pass covers both sign-off modes. Only when the routed
+database misses a limit (negative setup or hold slack, or a slew or
+capacitance violation) does it repair: slew to 5% under the limit and hold
+to 5 ps, with the setup margin at zero. The resizer estimates the nets that
+it changes from placement, and every other net keeps its extracted
+parasitics. The new and resized cells are legalized with every other cell
+locked, the changed nets go through the global router incrementally, and
+the detailed router runs again. Otherwise the database passes through
+unchanged.
+
+After the flow's final report, a stage of its own
+(``flow/trieste_eq/final_timing.tcl``) reads the flow's SPEF at each corner,
+since the final report reads it once, and reports the worst paths; a miss is
+reported there, not repaired.

@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 FLAT_WORK ?= $(BUILD_DIR)/flat_timing
 
 # NETLISTS AND PARASITICS
-FLAT_TOP_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/eco
+FLAT_TOP_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/base
 FLAT_TILE_RESULTS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef

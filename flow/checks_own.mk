@@ -1,7 +1,7 @@
 OWN_CHECKS_WORK = $(BUILD_DIR)/own_checks
 OWN_TILE_RESULTS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base
 OWN_TOP_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/base
-OWN_TOP_FINAL_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/eco
+OWN_TOP_FINAL_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/base
 OWN_TILE_REPORT ?= $(BUILD_DIR)/signoff/eq_tile/report.json
 OWN_TOP_REPORT ?= $(BUILD_DIR)/signoff/trieste_eq/report.json
 OWN_STAGES ?= 3_place 4_cts 6_final

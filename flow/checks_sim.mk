@@ -2,7 +2,7 @@ BUILD_DIR ?= build
 PYTHON ?= python3
 
 TILE_RESULTS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base
-TOP_FINAL_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/eco
+TOP_FINAL_RESULTS ?= $(BUILD_DIR)/trieste_eq/results/asap7/trieste_eq/base
 SIM_CHECKS = $(BUILD_DIR)/sim_checks
 
 # Database stage of the level, and of the tile inside the top

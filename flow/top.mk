@@ -46,10 +46,10 @@ endef
 
 TOP_SYNTH_FILES = flow/trieste_eq/config.mk constraints/trieste_eq.sdc flow/common/sdc_helpers.tcl
 TOP_CLOCK_FILES = flow/trieste_eq/pre_cts.tcl flow/trieste_eq/post_cts.tcl flow/trieste_eq/clock_balance.tcl
-TOP_LATER_FILES = $(TOP_CLOCK_FILES) flow/trieste_eq/eco.tcl flow/trieste_eq/report.tcl flow/trieste_eq/image.tcl
+TOP_LATER_FILES = $(TOP_CLOCK_FILES) flow/trieste_eq/eco_route.tcl flow/trieste_eq/final_timing.tcl flow/trieste_eq/report.tcl flow/trieste_eq/image.tcl
 TOP_PLACE_FILES = $(TOP_SYNTH_FILES) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/trieste_eq/*.tcl)) \
   $(wildcard flow/common/*.tcl)
-TOP_FINISH_FILES = $(TOP_SYNTH_FILES) $(TOP_CLOCK_FILES) flow/trieste_eq/rc.tcl
+TOP_FINISH_FILES = $(TOP_SYNTH_FILES) $(TOP_CLOCK_FILES) flow/trieste_eq/rc.tcl flow/trieste_eq/eco_route.tcl
 TOP_RTL_FILES = $(shell $(TOP_ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 
 .PHONY: top-stamp-always
@@ -67,8 +67,8 @@ $(TOP_STAMPS)/place: $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN_MK) top-stamp-always
 $(TOP_STAMPS)/finish: $(TOP_RESULTS)/3_place.odb top-stamp-always
 	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FINISH_FILES) $(TOP_TILE_GDS),$(TOP_DONT_USE))
 
-$(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds top-stamp-always
-	$(call top_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_FINISH_FILES) flow/trieste_eq/eco.tcl,$(TOP_DONT_USE))
+$(TOP_STAMPS)/timing: $(TOP_RESULTS)/6_final.gds top-stamp-always
+	$(call top_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/trieste_eq/final_timing.tcl,timing)
 
 # PLAN
 # Die, core and macro sites follow from the tile's LEF.
@@ -93,27 +93,20 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish
 	$(TOP_ORFS) do-cts do-route do-finish do-gds
 
-# ECO
-# Hold and slew repair on the routed top with extracted parasitics, in a
-# flow variant of its own. Its final report and GDS are the flow's.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/trieste_eq/eco
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+# EXTRACTED TIMING
+# The ECO runs in the detailed route's session (eco_route.tcl). This stage
+# reads the routed top at both corners with the flow's SPEF and reports.
+TOP_TIMING_LOG = $(TOP_WORK)/logs/asap7/trieste_eq/base/6_timing.log
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/trieste_eq/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_INPUT_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
-	  ECO_INPUT_SDC=$(abspath $(TOP_RESULTS)/6_final.sdc)
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_ORFS) do-6_report do-gds
+$(TOP_TIMING_LOG): $(TOP_STAMPS)/timing
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/trieste_eq/final_timing.tcl) RUN_LOG_NAME_STEM=6_timing
 
 .PHONY: top-synth top-place top top-report top-check top-synth-netlist top-placed-odb top-image
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-top: $(TOP_ECO_RESULTS)/6_final.gds
+top: $(TOP_TIMING_LOG)
 
 # Functional timing by corner, the worst paths and the cell mix of a stage
 TOP_REPORT_STAGE ?= 3_place

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/trieste_eq/results/asap7/trieste_eq/base/1_2_yosys.v"
-odb = "build/trieste_eq/results/asap7/trieste_eq/eco/6_final.odb"
-gds = "build/trieste_eq/results/asap7/trieste_eq/eco/6_final.gds"
+odb = "build/trieste_eq/results/asap7/trieste_eq/base/6_final.odb"
+gds = "build/trieste_eq/results/asap7/trieste_eq/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -87,6 +87,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# ROUTE
+# The last repair runs in the detailed route's own session (eco_route.tcl).
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/eco_route.tcl
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/rc.tcl
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)

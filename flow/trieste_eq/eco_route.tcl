@@ -1,0 +1,101 @@
+# ECO on the routed top, in the detailed route's own session.
+#
+# Sourced by the flow after the detailed route (POST_DETAIL_ROUTE_TCL). The
+# router keeps its view of the design within one session and reroutes only
+# what changed when it is called again, as it does after antenna repair. Read
+# back in a new session, the same database is routed again from the guides
+# over its old wires, which did not converge on the top (DRT-1231). So the
+# last repair runs here, before the routed database is written.
+#
+# The repair reads extracted parasitics at both corners with the flow's
+# constraints, and runs only when the routed database misses a limit:
+# negative setup or hold slack, or a slew or capacitance violation. It
+# repairs slew to 5% under the limit and hold to 5 ps, legalizes the new and
+# resized cells with every other cell locked, reroutes the changed nets in
+# the global router and calls the detailed router again. The flow's final
+# report extracts the result again, and the extracted timing stage (final_timing.tcl) reads
+# that extraction at both corners.
+
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+proc eco_extract { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc eco_report { label } {
+  utl::info FLW 960 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance violations." $label \
+    [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_misses { } {
+  return [expr { [sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0
+                 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 }]
+}
+
+proc eco_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The resizer estimates the nets that it changes from placement; every other
+# net keeps its extracted parasitics.
+estimate_parasitics -placement
+eco_extract $eco_spef
+eco_report "Routed, before the ECO"
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
+
+if { ![eco_misses] } {
+  utl::info FLW 967 "ECO: the routed database meets every limit, nothing to repair."
+} else {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [eco_state $inst]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design -slew_margin 5 -verbose
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2 -verbose
+
+  # LEGALIZATION
+  # Only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst] } {
+      incr changed
+    }
+  }
+  utl::info FLW 961 "ECO: $changed new or changed cells."
+
+  # ROUTING
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+file delete -force $eco_spef

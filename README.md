@@ -86,11 +86,11 @@ Open (each stands in signoff/pending with its figure):
   drc (229 sampled windows), lvs and routing also pass on top_split. levels, mutants, gatesim and
   the other checks were last run whole on top_leaf (SIGNOFF FAIL, 26 passed,
   runs/signoff_trieste_eq_top_leaf_base.txt) and were not rerun on top_split;
-- an ECO stage that routes. It now repairs only a routed database that misses a limit. On
-  top_split it found the misses above, changed 169 cells and began a detailed route of the whole
-  die, which was stopped: on top_leaf that route left 2,563 violations after two passes and ended
-  with DRT-1231. Its resizer also reads wire-load models (EST-0027) rather than the extracted
-  parasitics. `make top` therefore does not finish on this layout;
+- an ECO that routes. The separate ECO stage read the routed database in a new session, where the
+  detailed router routes every net again over the old wires: on top_leaf it left 2,563 violations
+  after two passes and ended with DRT-1231, and on top_split it was stopped. The ECO now runs in
+  the detailed route's own session (`flow/trieste_eq/eco_route.tcl`), where the router reroutes
+  only what changed, as after antenna repair; it has not yet been run on the top;
 - the long clock wires left by the tree builder's repair (up to 148 um, 125 ps at a clock-gate
   input at TT): repeaters on every clock wire over 60 um made the feeders' window-gate branches
   late by 160 ps and were dropped; they need a balance that can also speed a branch up;
@@ -128,7 +128,7 @@ and Python 3 with NumPy and pytest.
 | `make test` | the CI test command: model tests, bench at both levels, the tile and the top through placement, early sign-off of both levels, floorplan checks; ends with `ci: N passed, N failed` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make tile`, `make tile-views` | the tile through placement, to GDS, and its abstract and Liberty views |
-| `make top-place`, `make top` | the top through placement, and to GDS through its ECO stage (the ECO's routing currently stops with DRT-1231: see Status) |
+| `make top-place`, `make top` | the top through placement, and to GDS with the ECO in the detailed route's session, then its extracted timing at both corners (`final_timing.tcl`) |
 | `make own-checks-tile`, `make own-checks-top` | SLVT share, utilization, cells, register displacement, clock latency and skew, the hierarchical IR sum |
 | `make scan-sim-tile`, `make scan-sim-top`, `make four-state` | scan shift through every chain, and the four-state RTL simulation |
 | `make flat-timing` | flat timing of both levels in OpenSTA, SS and FF, func and shift |
