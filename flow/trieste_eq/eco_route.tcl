@@ -57,6 +57,9 @@ report_check_types -max_slew -max_capacitance -violators
 if { ![eco_misses] } {
   utl::info FLW 967 "ECO: the routed database meets every limit, nothing to repair."
 } else {
+  # The routed database before the ECO is kept, so that a failed ECO does
+  # not cost the route.
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
