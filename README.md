@@ -10,9 +10,9 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-![routed top](runs/top_split_routed.png)
+![routed top](runs/top_eco_routed.png)
 
-The routed top (run top_split, flow at commit 4b2b0b6, before its ECO stage), 431 x 259 um,
+The routed top (run top_eco, flow at commit 919cf2b, after its ECO), 431 x 259 um,
 with the notch empty and the eight hardened tiles on their grid.
 
 ![routed tile](runs/tile_routed.png)
@@ -24,8 +24,9 @@ with M5 supply straps at a 1.35 um pitch.
 
 The tile is signed off: `signoff run signoff/eq_tile.toml` gave SIGNOFF PASS on the
 layout of run tile_route_1p35 (sign-off started at commit 91cec68, verdict in
-runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off. Its figures
-come from run top_split (flow at commit 4b2b0b6, runs/top_split.rst) unless a row names another run.
+runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off yet: its whole
+sign-off run on run top_eco is in progress. Its figures come from run top_eco (flow at commit 919cf2b,
+runs/top_eco.rst) unless a row names another run.
 Figures come from the runs named; runs/runs.csv gives the commit of each.
 
 | target | limit | measured | run |
@@ -49,13 +50,13 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
 | top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64); lvs and routing pass too | top_split before the ECO, sign-off drc, lvs, routing |
-| top routing and GDS | no router violation | routed with 0 violations in 2 h 53 min on 12 threads, GDS written; flow report +89.9 ps setup, 1 slew violation; the ECO stage's reading -9.9 ps hold | top_split before the ECO |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,417 standard cells, 7.94% SLVT; own checks 23 of 23 pass, IR sum 2.01% against 3% | top_split before the ECO, runs/own_checks_top.txt |
-| top sign-off | SIGNOFF PASS | not signed off. Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed (drc, ir, levels, lvs, routing, mutants among them); on top_split only slack, clocks, electrical, ir, drc, lvs and routing were run: clocks, ir, drc, lvs and routing pass, hold and slew open; record open | runs/signoff_trieste_eq_top_leaf_base.txt, runs/top_split.rst |
-| top setup and hold, 5% OCV | no violation | setup met in every mode and corner (+107.8 ps); hold met at SS, -5.6 ps at FF and -0.4 ps at TT on one scan input of u_input (-5.4 ps at FF on top_leaf) | top_split before the ECO, sign-off slack |
+| top routing and GDS | no router violation | routed with 0 violations (2 h 48 min on 12 threads), then the ECO's 15 cells rerouted in the same session with 0 violations (57 min); GDS written; flow report +89.9 ps setup, +2.7 ps hold, no slew or capacitance violation; extracted at both corners +89.9 ps and +5.1 ps | top_eco |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,417 standard cells, 7.94% SLVT on top_split before the ECO (15 cells added by it); own checks 23 of 23 pass there, IR sum 2.01% against 3% | top_split before the ECO, runs/own_checks_top.txt |
+| top sign-off | SIGNOFF PASS | not signed off: the whole run with `--record` on top_eco is in progress; slack, electrical and clocks pass in it, with the other checks that had finished (see runs/top_eco.rst). Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed | runs/top_eco.rst, runs/signoff_trieste_eq_top_leaf_base.txt |
+| top setup and hold, 5% OCV | no violation | met in every mode and corner (sign-off slack 36 of 36) | top_eco, sign-off slack |
 | top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top_split before the ECO, sign-off ir |
-| top slew, clock slew | Liberty limit, 60 ps on clock pins | 1 pin over 320 ps (321.2 ps; 11 up to 365 ps on top_leaf), not met; clock slew met, 45.8 ps worst of 1,941 register clock pins (73.2 ps on 5 on top_leaf) | top_split before the ECO, sign-off electrical and clocks |
-| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_split before the ECO, runs/top_split_base_checks.txt |
+| top slew, clock slew | Liberty limit, 60 ps on clock pins | met (sign-off electrical 13 of 13, clocks 16 of 16); 1 pin at 321.2 ps on top_split before the ECO | top_eco, sign-off electrical and clocks |
+| top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_eco, runs/top_eco_checks.txt |
 | flat timing, both levels routed | no violation | FF func -6 ps hold among the top's own paths; SS func (+37 ps setup, +8 ps hold) and shift at SS and FF pass | top_split before the ECO, runs/top_split_base_checks.txt |
 
 ## Status
@@ -69,35 +70,31 @@ Closed:
   sign-off (SIGNOFF PASS), with its own checks, scan shift simulation and the four-state
   simulation passing. A clean clone at commit 808ddc4 rebuilt it with `make tile-views` to the same
   DEF, netlist, LEF and Liberty files and a GDS of the same geometry (runs/tile_clean_rebuild.txt);
-- the top's floorplan, placement (CI places it and checks it), clock tree, routing and GDS.
+- the top's floorplan, placement (CI places it and checks it), clock tree, routing, GDS and an ECO
+  that routes: it runs in the detailed route's session, and on run top_eco it closed hold and slew
+  in sign-off's slack and electrical checks.
 
-Open (each stands in signoff/pending with its figure):
-- the top's sign-off. Run top_split (runs/top_split.rst) rebuilt the top from its placement with a
-  copy of the nearest leaf buffer at each SRAM clock pin, leaves wider than 40 um cut in two, a
-  BUFx4f halfway on every signal driver over 200 ps of slew at placement and hold aimed at 20 ps
-  after the tree. It routed with 0 violations. Sign-off was run on it for slack, clocks,
-  electrical and ir only (on the database before the ECO): clock slew now passes (45.8 ps worst,
-  73.2 ps on 5 pins before) and ir passes (1.86% VDD, 1.64% VSS). It misses:
-  - hold on one scan input of u_input, -5.6 ps at FF and -0.4 ps at TT (the same endpoint as on
-    top_leaf): the capture clock comes 57 ps after the launch through about 130 um of clock wire
-    from a repair buffer (wire6397) to the leaf's first balance buffer;
-  - slew on 1 pin, 321.2 ps against 320 ps (11 pins up to 365 ps on top_leaf).
-
-  drc (229 sampled windows), lvs and routing also pass on top_split. levels, mutants, gatesim and
-  the other checks were last run whole on top_leaf (SIGNOFF FAIL, 26 passed,
-  runs/signoff_trieste_eq_top_leaf_base.txt) and were not rerun on top_split;
-- an ECO that routes. The separate ECO stage read the routed database in a new session, where the
-  detailed router routes every net again over the old wires: on top_leaf it left 2,563 violations
-  after two passes and ended with DRT-1231, and on top_split it was stopped. The ECO now runs in
-  the detailed route's own session (`flow/trieste_eq/eco_route.tcl`), where the router reroutes
-  only what changed, as after antenna repair; it has not yet been run on the top;
+Open (each stands in signoff/pending with its figure, where sign-off judges it):
+- the top's sign-off. Run top_eco (runs/top_eco.rst) routed the top from run top_split's global
+  route and ran the ECO in the detailed route's own session (`flow/trieste_eq/eco_route.tcl`): it
+  read hold -5.6 ps and one slew pin with extracted parasitics, added 1 slew and 14 hold buffers,
+  and the router rerouted them in the same session to 0 violations. The whole sign-off run with
+  `--record` on this layout was started at commit 919cf2b and had not finished when this was
+  written; slack (36 of 36), electrical (13 of 13) and clocks (16 of 16) pass in it, with size,
+  structure, placement, coverage, equiv, crossings, bench, parasitics, corners, grid, constrained,
+  exceptions, sdc, macros, gatesim, power, rtl, routing and mutants. ir, lvs, drc, levels and record
+  were still running;
+- flat timing, own checks and the IR sum on run top_eco: not yet rerun (the figures in the table are
+  run top_split's, before the ECO, where flat timing missed FF func hold by 6 ps);
+- the flow's estimate of clock wires: it uses the signal values on every layer, and on M5 extraction
+  gives clock wires 0.110 fF/um against the flow's 0.172 (runs/top_split_rc_fit.txt). It made the
+  hold path above read +24.1 ps after global routing. Not changed in the flow;
 - the long clock wires left by the tree builder's repair (up to 148 um, 125 ps at a clock-gate
   input at TT): repeaters on every clock wire over 60 um made the feeders' window-gate branches
   late by 160 ps and were dropped; they need a balance that can also speed a branch up;
-- a whole top sign-off run with `--record`: none has been made;
 - `make signoff` end to end from a clean checkout: a clean clone rebuilt the tile identically; a
-  top run takes about 3.5 h (up to 2 h 53 min of it in detailed routing) and 22 GB, and was not repeated in a clean
-  clone;
+  top run takes about 4.5 h (2 h 48 min of it in the first detailed route, 57 min in the ECO's) and
+  23 GB, and was not repeated in a clean clone;
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst).
 
 ## Layout of the repository
