@@ -57,7 +57,7 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top_split before the ECO, sign-off ir |
 | top slew, clock slew | Liberty limit, 60 ps on clock pins | met (sign-off electrical 13 of 13, clocks 16 of 16); 1 pin at 321.2 ps on top_split before the ECO | top_eco, sign-off electrical and clocks |
 | top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_eco, runs/top_eco_checks.txt |
-| flat timing, both levels routed | no violation | FF func -6 ps hold among the top's own paths; SS func (+37 ps setup, +8 ps hold) and shift at SS and FF pass | top_split before the ECO, runs/top_split_base_checks.txt |
+| flat timing, both levels routed | no violation | pass in SS and FF, func and shift: SS func +37 ps setup, +19 ps hold; FF func hold +0.2 ps, on a path out of a tile (thin, listed) | top_eco, runs/top_eco_checks.txt |
 
 ## Status
 
@@ -84,8 +84,10 @@ Open (each stands in signoff/pending with its figure, where sign-off judges it):
   structure, placement, coverage, equiv, crossings, bench, parasitics, corners, grid, constrained,
   exceptions, sdc, macros, gatesim, power, rtl, routing and mutants. ir, lvs, drc, levels and record
   were still running;
-- flat timing, own checks and the IR sum on run top_eco: not yet rerun (the figures in the table are
-  run top_split's, before the ECO, where flat timing missed FF func hold by 6 ps);
+- own checks and the IR sum on run top_eco: not yet rerun (the figures in the table are run
+  top_split's, before the ECO). Flat timing on top_eco passes, but FF func hold has only +0.2 ps,
+  on a path from g_tile[1] into u_sequencer (runs/top_eco_checks.txt); sign-off, which times the
+  tiles by their views, passes it;
 - the flow's estimate of clock wires: it uses the signal values on every layer, and on M5 extraction
   gives clock wires 0.110 fF/um against the flow's 0.172 (runs/top_split_rc_fit.txt). It made the
   hold path above read +24.1 ps after global routing. Not changed in the flow;
