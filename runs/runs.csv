@@ -41,4 +41,4 @@ top_leaf,trieste_eq,final,0.0762,0.00,-0.0080,0,0,52670,15425,8.38,06345ec,flow 
 top_split,trieste_eq,cts,0.0257,0.00,0.0137,,,,16102,8.09,4b2b0b6,SRAM clock pins on copies of leaf buffers; 11 leaves cut in two; 255 slow-driver buffers; 5469 hold buffers (20 ps margin); clk driver means 508 to 630 ps
 top_split,trieste_eq,grt,0.0066,0.00,0.0151,0,,,,,4b2b0b6,no overflow; 23 slew buffers and 292 hold buffers at global route
 top_split,trieste_eq,final,0.1078,0.00,-0.0056,0,0,52757,16417,7.94,4b2b0b6,routed in 2 h 53 min; sign-off (slack clocks electrical ir only) hold -5.6 ps FF on 1 endpoint; 1 slew pin 321 ps; clock slew 45.8 ps passes; IR 1.86%/1.64%; ECO stopped in its detailed route
-top_eco,trieste_eq,final,0.0899,0.00,0.0051,0,0,52759,,,919cf2b,flow extracted figures; route repeated top_split (2 h 48 min); ECO in the route session: 1 slew + 14 hold buffers rerouted to 0 violations in 57 min; extracted +89.9/+5.1 ps at both corners; sign-off slack electrical clocks pass
+top_eco,trieste_eq,final,0.1078,0.00,0.0051,0,0,52759,16432,7.93,919cf2b,route repeated top_split (2 h 48 min); ECO in the route session: 1 slew and 14 hold buffers rerouted to 0 violations in 57 min; SIGNOFF PASS (30 checks); IR 1.86%/1.64%; own checks 23 of 23

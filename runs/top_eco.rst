@@ -83,7 +83,7 @@ route to GDS 3 h 53 min.
 ==============================  ======================  ======================
 check                           top_split, before ECO   top_eco
 ==============================  ======================  ======================
-flow report, setup / hold       +89.9 / (no repair)     +89.9 / +2.7 ps
+flow report, setup / hold       +89.9 / -7.2 ps         +89.9 / +2.7 ps
 extracted timing, both corners  +89.9 / -5.6 ps         +89.9 / +5.1 ps
 slew and capacitance            1 slew pin              0 / 0
 design area                     52,757 um2              52,759 um2
@@ -98,20 +98,50 @@ Sign-off
 
 ``signoff run signoff/trieste_eq.toml --record -j 13`` on this layout,
 started at commit 919cf2b with the pending rows of hold, slew and the record
-removed. Its first checks, as they finished:
+removed: SIGNOFF PASS, 30 checks passed, frozen, antenna, faults and record
+not applicable (the record was written to ``runs/signoff.csv``), 26 minutes
+in all (``runs/signoff_trieste_eq.txt``).
 
 =============================  ======================  ======================
 check                          top_split, before ECO   top_eco
 =============================  ======================  ======================
-slack                          hold -5.6 ps FF,        36 of 36 pass
-                               -0.4 ps TT, 1 end
-electrical                     1 slew pin, 321.2 ps    13 of 13 pass
-clocks                         pass, 45.8 ps           16 of 16 pass
+setup, worst of every corner   +107.8 ps               +107.8 ps
+hold, func and shift           -5.6 ps FF,             +5.1 ps FF, +9.8 ps TT,
+                               -0.4 ps TT, 1 end       +18.6 ps SS
+worst slew (limit 320 ps)      321.2 ps, 1 pin over    302 ps at SS
+register clock pins (60 ps)    45.8 ps                 46.1 ps
+clock port skew, clk (0.05)    0.026 ns at TT          0.031 ns at SS
+IR drop VDD / VSS (2.6%)       1.86% / 1.64%           1.86% / 1.64%
+drc, 229 of 1,144 windows      pass                    pass
+lvs, routing                   pass                    pass
+levels, mutants, gatesim       not rerun               pass
 =============================  ======================  ======================
 
-size, structure, placement, coverage, equiv, crossings, bench, parasitics,
-corners, grid, constrained, exceptions, sdc, macros, gatesim, power, rtl,
-routing and mutants passed as well. The rest of the run (ir, lvs, drc,
-levels and record) had not finished when this was written.
+The worst hold at FF is now ``u_sequencer/tile_r_mma2[12]`` QN into
+``u_regs/pending_r_cma[8]`` SI, at the ECO's 5 ps target: the margin is
+the ECO's, not more.
+
+Own checks and scan
+-------------------
+
+``make own-checks-top``: 23 of 23 pass (``runs/own_checks_top.txt``), with
+16,432 standard cells, 7.93% SLVT and an IR sum of 2.005% (tile 0.143% and
+top 1.862%, from the two sign-off runs). ``make scan-sim-top``: all 21
+chains shift. ``make flat-timing``: both levels routed, SS and FF, func and
+shift pass; FF func hold passes by 0.2 ps, on a path out of g_tile[1] into
+``u_sequencer/read_q[53]`` (``runs/top_eco_checks.txt``). The same path read
++0.2 ps on run top_split; the ECO did not reach it, since sign-off times
+the tiles by their views and reads it with more margin.
+
+How this run was made
+---------------------
+
+The stages up to the global route are run top_split's (flow at commit
+4b2b0b6), whose inputs are unchanged at commit 919cf2b apart from the new
+route hook. The route, finish and GDS stages ran with the flow at commit
+919cf2b (``make`` targets ``do-5_2_route do-5_3_fillcell do-5_route
+do-5_route.sdc do-finish do-gds`` of the flow, 12 threads), then the
+extracted timing stage. ``make top`` from a clean checkout, which would
+rebuild the same stages from the start, was not run.
 
 The picture is ``runs/top_eco_routed.png``.

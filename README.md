@@ -22,11 +22,13 @@ with M5 supply straps at a 1.35 um pitch.
 
 ## Targets and results
 
-The tile is signed off: `signoff run signoff/eq_tile.toml` gave SIGNOFF PASS on the
+Both levels are signed off. `signoff run signoff/eq_tile.toml` gave SIGNOFF PASS on the
 layout of run tile_route_1p35 (sign-off started at commit 91cec68, verdict in
-runs/signoff_eq_tile.txt, figures in runs/signoff.csv). The top is not signed off yet: its whole
-sign-off run on run top_eco is in progress. Its figures come from run top_eco (flow at commit 919cf2b,
-runs/top_eco.rst) unless a row names another run.
+runs/signoff_eq_tile.txt). `signoff run signoff/trieste_eq.toml --record` gave SIGNOFF PASS on the
+layout of run top_eco (30 checks passed; sign-off started at commit 919cf2b with the pending list
+empty of top rows, verdict in runs/signoff_trieste_eq.txt). The figures of both are in
+runs/signoff.csv. The top's figures come from run top_eco (flow at commit 919cf2b, runs/top_eco.rst)
+unless a row names another run.
 Figures come from the runs named; runs/runs.csv gives the commit of each.
 
 | target | limit | measured | run |
@@ -49,13 +51,13 @@ Figures come from the runs named; runs/runs.csv gives the commit of each.
 | top placement | 1.0 ns at SS | worst slack +56.7 ps, ideal clocks, routed tile views; floorplan check passes | top_cts_balanced |
 | top clock tree | balanced to the tiles | clk driver means 509 to 604 ps, tile registers at the 523 ps target; +5.9 ps setup, +12.9 ps hold after repair | top_cts_balanced |
 | top clock tree (final tree) | balanced to the tiles | clk driver means 508 to 586 ps, tile registers at the 523 ps target; +21.1 ps setup, +14.0 ps hold after repair | top_sram_tracks |
-| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows (1,860 markers of M6.W.2 on top_rails; the via stacks from M5 to M8 are now four cuts, M6 pads 0.53 um against 0.64); lvs and routing pass too | top_split before the ECO, sign-off drc, lvs, routing |
+| top DRC | no class of error beyond a stock block's | pass in the 229 sampled windows of 1,144 (114,961 markers in the 16 rules that stock blocks break too, not judged); lvs and routing pass too | top_eco, sign-off drc, lvs, routing |
 | top routing and GDS | no router violation | routed with 0 violations (2 h 48 min on 12 threads), then the ECO's 15 cells rerouted in the same session with 0 violations (57 min); GDS written; flow report +89.9 ps setup, +2.7 ps hold, no slew or capacitance violation; extracted at both corners +89.9 ps and +5.1 ps | top_eco |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,417 standard cells, 7.94% SLVT on top_split before the ECO (15 cells added by it); own checks 23 of 23 pass there, IR sum 2.01% against 3% | top_split before the ECO, runs/own_checks_top.txt |
-| top sign-off | SIGNOFF PASS | not signed off: the whole run with `--record` on top_eco is in progress; slack, electrical and clocks pass in it, with the other checks that had finished (see runs/top_eco.rst). Whole run on top_leaf before the ECO: SIGNOFF FAIL, 26 checks passed | runs/top_eco.rst, runs/signoff_trieste_eq_top_leaf_base.txt |
-| top setup and hold, 5% OCV | no violation | met in every mode and corner (sign-off slack 36 of 36) | top_eco, sign-off slack |
-| top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites (1.37% and 1.17% on top_rails, with ten cuts a via stack) | top_split before the ECO, sign-off ir |
-| top slew, clock slew | Liberty limit, 60 ps on clock pins | met (sign-off electrical 13 of 13, clocks 16 of 16); 1 pin at 321.2 ps on top_split before the ECO | top_eco, sign-off electrical and clocks |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,432 standard cells, 7.93% SLVT; own checks 23 of 23 pass, IR sum 2.005% against 3% | top_eco, runs/own_checks_top.txt |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (frozen, antenna, faults and record not applicable; record written) | top_eco, runs/signoff_trieste_eq.txt |
+| top setup and hold, 5% OCV | no violation | met in every mode and corner: setup +107.8 ps, hold +5.1 ps at FF, +9.8 ps at TT, +18.6 ps at SS | top_eco, sign-off slack |
+| top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS at 112 bump sites | top_eco, sign-off ir |
+| top slew, clock slew | Liberty limit, 60 ps on clock pins | met: worst slew 302 ps against 320 at SS; clock slew 46.1 ps worst of 1,941 register clock pins; clk port skew 0.031 ns at SS against 0.05 (1 pin at 321.2 ps on top_split before the ECO) | top_eco, sign-off electrical and clocks |
 | top scan chains | every chain shifts | 21 of 21 (tile chains 1,080 and 1,081 flops, clk chains 461, hclk chain 87), on the routed top | top_eco, runs/top_eco_checks.txt |
 | flat timing, both levels routed | no violation | pass in SS and FF, func and shift: SS func +37 ps setup, +19 ps hold; FF func hold +0.2 ps, on a path out of a tile (thin, listed) | top_eco, runs/top_eco_checks.txt |
 
@@ -70,27 +72,20 @@ Closed:
   sign-off (SIGNOFF PASS), with its own checks, scan shift simulation and the four-state
   simulation passing. A clean clone at commit 808ddc4 rebuilt it with `make tile-views` to the same
   DEF, netlist, LEF and Liberty files and a GDS of the same geometry (runs/tile_clean_rebuild.txt);
-- the top's floorplan, placement (CI places it and checks it), clock tree, routing, GDS and an ECO
-  that routes: it runs in the detailed route's session, and on run top_eco it closed hold and slew
-  in sign-off's slack and electrical checks.
+- the top: floorplan, placement (CI places it and checks it), clock tree, routing, an ECO in the
+  detailed route's session, GDS and its full sign-off (SIGNOFF PASS on run top_eco), with its own
+  checks (23 of 23), scan shift through all 21 chains and flat timing of both routed levels passing.
 
-Open (each stands in signoff/pending with its figure, where sign-off judges it):
-- the top's sign-off. Run top_eco (runs/top_eco.rst) routed the top from run top_split's global
-  route and ran the ECO in the detailed route's own session (`flow/trieste_eq/eco_route.tcl`): it
-  read hold -5.6 ps and one slew pin with extracted parasitics, added 1 slew and 14 hold buffers,
-  and the router rerouted them in the same session to 0 violations. The whole sign-off run with
-  `--record` on this layout was started at commit 919cf2b and had not finished when this was
-  written; slack (36 of 36), electrical (13 of 13) and clocks (16 of 16) pass in it, with size,
-  structure, placement, coverage, equiv, crossings, bench, parasitics, corners, grid, constrained,
-  exceptions, sdc, macros, gatesim, power, rtl, routing and mutants. ir, lvs, drc, levels and record
-  were still running;
-- own checks and the IR sum on run top_eco: not yet rerun (the figures in the table are run
-  top_split's, before the ECO). Flat timing on top_eco passes, but FF func hold has only +0.2 ps,
-  on a path from g_tile[1] into u_sequencer (runs/top_eco_checks.txt); sign-off, which times the
-  tiles by their views, passes it;
+Open (signoff/pending is empty: sign-off has no open item at either level):
 - the flow's estimate of clock wires: it uses the signal values on every layer, and on M5 extraction
   gives clock wires 0.110 fF/um against the flow's 0.172 (runs/top_split_rc_fit.txt). It made the
-  hold path above read +24.1 ps after global routing. Not changed in the flow;
+  hold path that the ECO repaired read +24.1 ps after global routing and -5.6 ps extracted. The
+  flow was not changed; the ECO in the route session reads the extraction instead;
+- thin hold margins: sign-off's hold at FF is +5.1 ps (the ECO's 5 ps target), and flat timing of
+  both routed levels passes FF func hold by only +0.2 ps, on a path from g_tile[1] into
+  u_sequencer (runs/top_eco_checks.txt);
+- the ECO's second detailed route still walks the whole die in its first two passes (55 of its
+  57 minutes for 15 cells);
 - the long clock wires left by the tree builder's repair (up to 148 um, 125 ps at a clock-gate
   input at TT): repeaters on every clock wire over 60 um made the feeders' window-gate branches
   late by 160 ps and were dropped; they need a balance that can also speed a branch up;
