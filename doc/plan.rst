@@ -181,21 +181,45 @@ leaf. A driver that also feeds later branches gets them between itself and
 its registers, at the registers' centre, with a ``BUFx12f`` driving the leaf. The tiles hang
 on a branch of their own from the clock port (``clk_tile_root``, a buffer
 beside each tile pin), whose root is delayed until the middle of the tiles'
-own trees meets the registers' target.
+own trees meets the registers' target. The tree builder drives the tiles'
+buffers from two ``BUFx24`` cells over wires of 80 to 180 um, which left
+the routed tile pins 310 to 383 ps apart on run top_fix where the placement
+estimate had them within 24 ps; each such wire longer than 60 um gets a
+``BUFx12f`` repeater for every 60 um, moved off any macro that it would
+stand on, before the pins are lined up.
 
 Two shapes still gave clock slew over the limit on the routed top. A leaf
 whose registers spread more than 40 um along one side is cut in two along
 that side, once before the balance and once after it, and a copy of its
 driver on the same input net drives the second half, so both halves keep
 the driver's arrival; a 67 um leaf had reached 61 ps at the typical corner.
-Each SRAM clock pin gets a copy of the nearest leaf buffer of its clock's
-ungated register tree, on that leaf's input and placed at the pin, so the
-SRAM is clocked with the registers around it; hung on the leaf itself, the
-pin's 25 fF had taken that leaf's registers to 73 ps. Repeaters on every
+Each SRAM clock pin gets, once the branches are lined up, a copy of the
+nearest buffer that drives registers of its clock's ungated tree, on that
+buffer's input and placed at the pin, so the SRAM is clocked with the
+registers around it; hung on the leaf itself, the pin's 25 fF had taken
+that leaf's registers to 73 ps. A copy of the leaf buffer itself, taken
+where the balance had put delay buffers between that buffer and its
+registers, clocked ``g_coef_mem[0]`` at 344 ps against the registers' 557
+to 608 ps on run clean_signoff. Repeaters on every
 clock wire longer than 60 um were tried as well and dropped: they made the
 window-gate branches of the feeders the latest (up to 725 ps of mean arrival
 against a target of 564 ps), which left -134 ps of hold before repair and
 took 6,725 hold buffers.
+
+Placement estimates read the top's branches apart from extraction by -29
+to +25 ps, alike for every leaf behind one clock gate, so the registers
+that lay within 490 to 549 ps at the tree came out at 466 to 568 ps once
+routed (run top_fix), and the ``in_data`` registers, on a leaf delayed to
+the target, stood 52.4 ps above the registers' mean against sign-off's
+50 ps. Read with global-route estimates, the same database came out 34.6 ps
+later than extraction on average over its 190 register drivers, with a
+spread of 8.7 ps (one standard deviation) about that offset. So before the
+stock global route, ``flow/trieste_eq/pre_grt.tcl`` routes the top
+globally, and lines up the tiles' pins, the register drivers and the tiles'
+branch root again as after the tree, routing globally again after each
+round; the cells go in on placement estimates, so that no insertion starts
+an incremental global route. The stock global route then routes the result, and its
+repair mends the hold paths that the delays open.
 
 A branch that comes out late can only be matched by delaying every other
 one, so late branches are moved up the tree first. The clock gate of each
@@ -293,10 +317,21 @@ ECO, on a miss only     13 ps      the tile's fast view reads its output arcs up
                                    so flat timing keeps about 5 ps
 ======================  =========  ============================================
 
+The tile's fast view builds every arc from the late analysis, and on run
+top_fix flat timing still read -4.7 ps of FF hold on a path out of a tile
+that the flow, timing it with the view, had left at +8.0 ps or more. From
+the tree on, the flow's repairs therefore time the tiles' arcs 12% early
+instead of the constraints' 5% (``flow/trieste_eq/tile_view.tcl``), about
+12 ps on a tile's 170 ps from clock pin to output. Sign-off and the flow's
+final report read the project's constraints alone.
+
 Setup is repaired to zero margin before routing and to 5 ps in the ECO,
-and slew to 20% under the limit before routing and 5% in the ECO, where a
-buffer that ``repair_design`` leaves over that takes the ``BUFx16f`` of its
-threshold voltage: the repair judges a net that it changes by the placement
+and slew to 20% under the limit before routing and 5% in the ECO. There a
+net whose standard-cell input still reads over that after ``repair_design``
+gets a ``BUFx6f`` halfway from its driver to the centre of the loads in the
+far half of the net (a 130 um wire had left 327 ps at its far end on run
+top_fix, from a driver at 134 ps), and a buffer that is still over it takes
+the ``BUFx16f`` of its threshold voltage: the repair judges a net that it changes by the placement
 estimate, which reads the long nets to the tiles' configuration pins faster
 than extraction. The ECO and the extracted-timing stage read the project's
 constraints again after extraction, so the ports count from the register

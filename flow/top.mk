@@ -45,7 +45,7 @@ define top_stamp
 endef
 
 TOP_SYNTH_FILES = flow/trieste_eq/config.mk constraints/trieste_eq.sdc flow/common/sdc_helpers.tcl
-TOP_CLOCK_FILES = flow/trieste_eq/pre_cts.tcl flow/trieste_eq/post_cts.tcl flow/common/clock_balance.tcl \
+TOP_CLOCK_FILES = flow/trieste_eq/pre_cts.tcl flow/trieste_eq/post_cts.tcl flow/trieste_eq/pre_grt.tcl flow/trieste_eq/tile_clock.tcl flow/trieste_eq/tile_view.tcl flow/common/clock_balance.tcl \
   flow/common/scan_restitch.tcl flow/common/scan.tcl
 TOP_LATER_FILES = $(TOP_CLOCK_FILES) flow/trieste_eq/eco_route.tcl flow/trieste_eq/final_timing.tcl flow/trieste_eq/report.tcl flow/trieste_eq/image.tcl
 TOP_PLACE_FILES = $(TOP_SYNTH_FILES) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/trieste_eq/*.tcl)) \

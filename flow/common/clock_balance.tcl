@@ -13,6 +13,30 @@
 set ::clock_balance_cell BUFx4_ASAP7_75t_L
 set ::clock_balance_leaf_cell BUFx12f_ASAP7_75t_L
 set ::clock_balance_count 0
+# The balance reads the tree with placement estimates after the tree is
+# built, and the top's second balance with global-route estimates
+# (flow/trieste_eq/pre_grt.tcl). There each reading routes the whole top
+# globally again, and the cells are inserted on placement estimates, so
+# that no insertion starts an incremental global route.
+if { ![info exists ::clock_estimate_mode] } {
+  set ::clock_estimate_mode -placement
+}
+set ::clock_parasitics placement
+proc clock_estimate { } {
+  if { $::clock_estimate_mode eq "-global_routing" } {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    set ::clock_parasitics global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+proc clock_edit { } {
+  if { $::clock_parasitics ne "placement" } {
+    estimate_parasitics -placement
+    set ::clock_parasitics placement
+  }
+}
 
 proc clock_sink_drivers { clock } {
   set drivers [dict create]
@@ -62,6 +86,7 @@ proc clock_spread { clock } {
 
 # Buffers at one driver's clock input, placed on the driver.
 proc clock_delay_driver { driver count } {
+  clock_edit
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set inst [sta::sta_to_db_inst $driver]
   lassign [$inst getLocation] x y
@@ -94,6 +119,7 @@ proc clock_driver_feeds_only_sinks { driver } {
 
 # Buffers between a driver and its register sinks, placed at their centre.
 proc clock_delay_sinks { driver count } {
+  clock_edit
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sinks [dict get $::clock_driver_sinks $driver]
   set sum_x 0.0
@@ -114,7 +140,7 @@ proc clock_delay_sinks { driver count } {
 
 proc clock_balance { clock target tolerance step rounds } {
   for { set round 0 } { $round < $rounds } { incr round } {
-    estimate_parasitics -placement
+    clock_estimate
     set inserted 0
     dict for { driver mean } [clock_means $clock] {
       set gap [expr { $target - $tolerance - $mean }]
@@ -136,7 +162,7 @@ proc clock_balance { clock target tolerance step rounds } {
       break
     }
   }
-  estimate_parasitics -placement
+  clock_estimate
   lassign [clock_spread $clock] earliest latest
   utl::info FLW 951 [format "Clock %s balanced: driver means %.1f to %.1f ps, target %.1f ps." \
     $clock $earliest $latest $target]
@@ -325,10 +351,32 @@ proc clock_branch_point { driver } {
   return $driver
 }
 
+# Whether a driver's clock passes a clock gate on its way from the port:
+# the walk goes up through every buffer and gate, as deep as the tree is.
+proc clock_driver_gated { driver } {
+  set cell $driver
+  for { set depth 0 } { $depth < 100 } { incr depth } {
+    set master [get_property $cell ref_name]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    if { ![string match BUF* $master] } {
+      utl::error FLW 978 "Clock path of [get_full_name $driver] passes [get_full_name $cell] ($master)."
+    }
+    set net [get_nets -of_objects [clock_driver_input $cell]]
+    set parent [get_pins -quiet -of_objects $net -filter "direction==output && is_hierarchical==0"]
+    if { [llength $parent] == 0 } {
+      return 0
+    }
+    set cell [get_cells -of_objects $parent]
+  }
+  utl::error FLW 979 "Clock path of [get_full_name $driver] deeper than 100 cells."
+}
+
 proc clock_speed_up { clock target tolerance rounds } {
   set total 0
   for { set round 0 } { $round < $rounds } { incr round } {
-    estimate_parasitics -placement
+    clock_estimate
     set moved 0
     set done {}
     dict for { driver mean } [clock_means $clock] {

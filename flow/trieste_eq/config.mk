@@ -88,6 +88,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTE
+# The clock is balanced again on a first global route (pre_grt.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 # The last repair runs in the detailed route's own session (eco_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/eco_route.tcl
 

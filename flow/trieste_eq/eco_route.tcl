@@ -79,6 +79,82 @@ proc eco_upsize_slow_buffers { limit } {
   utl::info FLW 958 "ECO: $sized slow buffers upsized."
 }
 
+# A standard cell's input over the slew limit at the far end of a long wire is not
+# mended by a stronger driver, since the wire's resistance sets the slew
+# there: on run top_fix u_sequencer/_2089_/C read 327 ps against 320 ps at
+# the end of a 130 um wire whose BUFx3 driver had 134 ps at its output. Each
+# such net gets a buffer halfway from its driver to the centre of the loads
+# in the far half of the net, which then drives those loads. This runs right
+# after repair_design, before any cell is resized outside the resizer, so
+# that the insertion starts from a consistent parasitic state.
+# The centre of a pin's shapes, in database units.
+proc eco_pin_location { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc eco_split_slow_wires { limit cell } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set slow {}
+  foreach net [get_nets *] {
+    if { [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output && is_hierarchical==0"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input && is_hierarchical==0"]
+    if { [llength $driver] != 1 || [llength $loads] == 0 } {
+      continue
+    }
+    set worst 0.0
+    foreach pin $loads {
+      # The tile's and the SRAMs' views set no slew limit on their inputs;
+      # the limit is the standard cells' own.
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if { $master eq "eq_tile" || [string match fakeram* $master] } {
+        continue
+      }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      set worst [expr { max($worst, $slew) }]
+    }
+    if { $worst > $limit } {
+      lappend slow [list $net $driver $loads $worst]
+    }
+  }
+  set count 0
+  foreach entry $slow {
+    lassign $entry net driver loads worst
+    lassign [eco_pin_location $driver] driver_x driver_y
+    set placed {}
+    set farthest 0
+    foreach pin $loads {
+      lassign [eco_pin_location $pin] x y
+      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      lappend placed [list $pin $x $y $distance]
+      set farthest [expr { max($farthest, $distance) }]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load_entry $placed {
+      lassign $load_entry pin x y distance
+      if { $distance >= $farthest / 2.0 } {
+        lappend far $pin
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    set x [expr { ($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu }]
+    set y [expr { ($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu }]
+    set name eco_split_$count
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 985 [format "ECO: %s at %.0f ps: a buffer for %d of %d loads, %.1f um from its driver." \
+      [get_full_name $net] $worst [llength $far] [llength $loads] [expr { $farthest / double($dbu) }]]
+  }
+  utl::info FLW 986 "ECO: $count slow wires split."
+}
+
 proc eco_state { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -95,6 +171,8 @@ eco_extract $eco_spef
 # -17.9 ps.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/tile_view.tcl
+tile_view_hold_derate
 set_propagated_clock [all_clocks]
 eco_report "Routed, before the ECO"
 report_checks -path_delay min -group_path_count 5 -format end
@@ -115,6 +193,7 @@ if { ![eco_misses] } {
   # REPAIR
   global_route -start_incremental
   repair_design -slew_margin 5 -verbose
+  eco_split_slow_wires 304 BUFx6f_ASAP7_75t_L
   eco_upsize_slow_buffers 304
   # Setup is repaired to 5 ps: on run clean_signoff the routed top missed by
   # 6.7 ps on scan_out[12], a tile's scan output through three BUFx3 cells.

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source [file dirname [info script]]/../common/clock_balance.tcl
 
 # TILE BRANCH ROOT
@@ -13,6 +14,8 @@ $root_input connect [[$block findBTerm clk] getNet]
 # are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/tile_view.tcl
+tile_view_hold_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -37,49 +40,71 @@ estimate_parasitics -placement
 # A tile's registers see the tile pin's arrival plus the tile's own tree,
 # whose earliest and latest paths its Liberty gives. The branch root is
 # delayed until their middle meets the top's target.
-proc tile_tree_latency { liberty } {
-  set text [read [open $liberty]]
-  set min_found [regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-    $text -> minimum]
-  set max_found [regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-    $text -> maximum]
-  if { !$min_found || !$max_found } {
-    utl::error FLW 945 "No clock tree path of eq_tile in $liberty."
+source [file dirname [info script]]/tile_clock.tcl
+
+# The tree builder drives the tiles' buffers from two BUFx24 cells over
+# wires of 80 to 180 um. On run top_fix such a wire took 22 to 100 ps and
+# left the tile buffer 30 to 70 ps from its slow input edge, and the routed
+# tile pins came out 310 to 383 ps where the placement estimate had lined
+# them up within 24 ps. Each tile buffer whose wire is longer than 60 um
+# gets BUFx12f repeaters along it, one for every 60 um, so the branches
+# are made of cells rather than long wires.
+# A point on a macro is moved 2 um past the macro's nearest edge.
+proc tile_outside_macros { x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr { [$box xMin] / double($dbu) }]
+    set x_max [expr { [$box xMax] / double($dbu) }]
+    set y_min [expr { [$box yMin] / double($dbu) }]
+    set y_max [expr { [$box yMax] / double($dbu) }]
+    if { $x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max } {
+      continue
+    }
+    set moves [list [list [expr { $x - $x_min }] [expr { $x_min - 2 }] $y] \
+      [list [expr { $x_max - $x }] [expr { $x_max + 2 }] $y] \
+      [list [expr { $y - $y_min }] $x [expr { $y_min - 2 }]] \
+      [list [expr { $y_max - $y }] $x [expr { $y_max + 2 }]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
   }
-  return [expr { ($minimum + $maximum) / 2.0 }]
+  return [list $x $y]
 }
 
-proc tile_pin_arrival {} {
-  set sum 0.0
-  set pins [get_pins g_tile*/clk]
-  foreach pin $pins {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+set tile_repeaters 0
+foreach pin [get_pins g_tile*/clk] {
+  set tile_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set input [get_pins -of_objects $tile_buffer -filter "lib_pin_name==A"]
+  set parent [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output && is_hierarchical==0"]
+  lassign [clock_pin_location $parent] parent_x parent_y
+  lassign [clock_pin_location $input] tile_x tile_y
+  set distance [expr { double(abs($tile_x - $parent_x) + abs($tile_y - $parent_y)) / $dbu }]
+  set count [expr { int(ceil($distance / 60.0)) }]
+  for { set k [expr { $count - 1 }] } { $k >= 1 } { incr k -1 } {
+    set x [expr { ($parent_x + ($tile_x - $parent_x) * double($k) / $count) / $dbu }]
+    set y [expr { ($parent_y + ($tile_y - $parent_y) * double($k) / $count) / $dbu }]
+    lassign [tile_outside_macros $x $y] x y
+    set name clktile_$::clock_balance_count
+    incr ::clock_balance_count
+    insert_buffer -buffer_cell $::clock_balance_leaf_cell -load_pins $input \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] \
+      -filter "direction==output"]]
+    set input [get_pins -of_objects $buffer -filter "lib_pin_name==A"]
+    incr tile_repeaters
   }
-  return [expr { $sum / [llength $pins] }]
+  utl::info FLW 946 [format "%s: %.1f um from %s, %d repeaters." [get_full_name $tile_buffer] $distance \
+    [get_full_name [get_cells -of_objects $parent]] [expr { max(0, $count - 1) }]]
 }
+utl::info FLW 947 "$tile_repeaters repeaters on the tiles' clock branch."
+estimate_parasitics -placement
 
 # The tiles' pins are first brought to the latest of them, each through its
 # own buffer, then the branch root is delayed.
-set latest 0.0
-foreach pin [get_pins g_tile*/clk] {
-  set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
-}
-for { set round 0 } { $round < 10 } { incr round } {
-  set inserted 0
-  foreach pin [get_pins g_tile*/clk] {
-    set gap [expr { $latest - [get_property $pin arrival_max_rise] - 10 }]
-    if { $gap > 0 } {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-      set count [expr { max(1, int($gap / 30)) }]
-      clock_delay_driver $driver $count
-      incr inserted $count
-    }
-  }
-  estimate_parasitics -placement
-  if { $inserted == 0 } {
-    break
-  }
-}
+tile_pins_align
 
 set tile_latency [tile_tree_latency $::env(TOP_TILE_LIB_SLOW)]
 set tile_arrival [expr { [tile_pin_arrival] + $tile_latency }]
@@ -122,32 +147,45 @@ foreach pin [get_pins g_tile*/clk] {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets a copy of the nearest leaf buffer of its clock's
-# ungated register tree, on the same input and placed at the pin, so it is
-# clocked with the registers around it. Hung on the leaf itself, the pin's
-# 25 fF took that leaf's registers to 73 ps of slew at the typical corner.
+# Each SRAM clock pin gets a copy of the nearest buffer that drives
+# registers of its clock's ungated tree, on the same input and placed at the
+# pin, so the SRAM is clocked with the registers around it. Hung on the leaf
+# itself, the pin's 25 fF took that leaf's registers to 73 ps of slew at the
+# typical corner. The copy is taken after the balance, of the buffer that
+# drives the registers: a copy of a leaf buffer whose registers the balance
+# had delayed behind it clocked g_coef_mem[0] at 344 ps against the
+# registers' 557 to 608 ps on run clean_signoff.
 foreach entry $::sram_clock_pins {
   lassign $entry sram root
   lassign [[[$sram findITerm clk] getBBox] ll] pin_x pin_y
   set best ""
   set best_distance 0
-  foreach inst [$block getInsts] {
-    if { ![regexp "^clkbuf_leaf_\[0-9\]+_${root}(_regs)?\$" [$inst getName]] } {
+  dict for { driver arrivals } [clock_sink_drivers $root] {
+    if { ![string match BUF* [get_property $driver ref_name]] } {
       continue
     }
+    if { [clock_driver_gated $driver] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $driver]
     lassign [$inst getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best eq "" || $distance < $best_distance } {
       set best $inst
+      set best_driver $driver
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    utl::error FLW 941 "No leaf buffer of $root for [$sram getName]."
+    utl::error FLW 941 "No register driver of $root's ungated tree for [$sram getName]."
   }
-  set clone [clock_clone_driver [get_cells [$best getName]] {} $pin_x $pin_y]
+  set clone [clock_clone_driver $best_driver {} $pin_x $pin_y]
   [$sram findITerm clk] connect [[$clone findITerm Y] getNet]
   utl::info FLW 942 "[$sram getName] clocked from [$clone getName], a copy of [$best getName] [expr { $best_distance / 1000.0 }] um away."
+}
+estimate_parasitics -placement
+foreach pin [get_pins -hierarchical */u_ram/clk] {
+  utl::info FLW 976 [format "%s at %.1f ps." [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
 # SLOW SIGNAL NETS
