@@ -208,7 +208,7 @@ took 6,725 hold buffers.
 
 Placement estimates read the top's branches apart from extraction by -29
 to +25 ps, alike for every leaf behind one clock gate, so the registers
-that lay within 490 to 549 ps at the tree came out at 466 to 568 ps once
+that lay within 493 to 546 ps at the tree came out at 466 to 568 ps once
 routed (run top_fix), and the ``in_data`` registers, on a leaf delayed to
 the target, stood 52.4 ps above the registers' mean against sign-off's
 50 ps. Read with global-route estimates, the same database came out 34.6 ps

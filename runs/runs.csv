@@ -48,3 +48,4 @@ clean_signoff,eq_tile,final,0.0134,0.00,0.0125,0,0,3520.31,26232,0.19,0180804,ma
 clean_signoff,trieste_eq,final,-0.0067,,0.0114,0,0,,13824,,0180804,make signoff in a clean clone; top 2 h 7 min (DRT 57 min + ECO 49 min on 14 threads); 1762 hold buffers after the tree; SIGNOFF FAIL: restitch moved read_q[29] logic (equiv rtl gatesim power ir); 3 slew pins; setup -17.9 ps scan_out[12]; hold -1.5 ps FF in_data; bump file stale
 tile_balance,eq_tile,final,0.0223,0.00,,0,0,,26337,0.19,7abfbdc,clean_signoff placement; leaf drivers balanced to the 90th percentile; clock spread 72.8 ps SS and 46.2 ps FF routed; 144 balance buffers; no sign-off run
 top_fix,trieste_eq,final,0.0191,,0.0080,0,0,,13898,9.27,465ffcb,top from the tree on with restitch/ECO/constraint fixes on clean_signoff's tile and placement; ECO 281 cells; sign-off 27 passed; fails 1 slew pin (327 ps) and clk port skew 52.4 ps; levels failed on a missing tile report (passes with it); own checks 23 of 31 (clock); flat FF func hold -4.7 ps
+top_grt_balance,trieste_eq,5_1_grt,0.0112,0.00,0.0128,0,,,13977,,5242057,trial 2 of runs/top_grt_balance.rst on top_fix's tile and placement: tree balanced again on global routes (260 buffers; drivers 585 to 647 ps on global-route estimates); 256 hold buffers at global route; not routed
