@@ -228,9 +228,11 @@ Tile timing
 -----------
 
 A tile holds the window of input cycle c in its window register in cycle
-c+3. Call that tile cycle t. With ``scan_en`` low, the window register loads
-only at an edge at which ``win_valid`` is high (edge(c+2) for a valid input
-cycle c) and keeps its contents at every other edge. Its stages are fixed:
+c+3. Call that tile cycle t. With ``scan_en`` low, a window register loads
+only on a valid window, at an edge at which ``win_valid`` is high (edge(c+2)
+for a valid input cycle c). Its gated clock must stay low at every other edge,
+even where a load would only write the value already held. The stages are
+fixed:
 
 =====  ================================================  =============
 stage  work                                              result held

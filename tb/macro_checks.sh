@@ -19,10 +19,19 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/trieste_eq
 if [ -n "$netlist" ]; then
   rtl=$(echo "$rtl" | sed 's| rtl/trieste_eq.sv||')
 fi
+
+# A netlist that keeps the tiles as eq_tile instances runs their RTL, and the bound probes find every tap. A
+# flattened netlist has lost the names, so its window register clocks are found from the netlist's structure.
+probes=
+if [ -n "$netlist" ] && ! grep -q '^ *eq_tile ' "$netlist"; then
+  python3 tb/window_clocks.py "$netlist" > "$out/window_clocks.sv"
+  probes=$out/window_clocks.sv
+fi
+
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
   -Itb -Irtl --Mdir "$out/obj" -o bench --top-module trieste_eq_tb \
-  $netlist sim/fakeram7_128x64.v sim/fakeram_256x64.v $rtl tb/trieste_eq_tb.sv tb/macro_enable_checks.sv \
+  $netlist sim/fakeram7_128x64.v sim/fakeram_256x64.v $rtl tb/trieste_eq_tb.sv tb/macro_enable_checks.sv $probes \
   > "$out/build.log" 2>&1
 
 # RUNS

@@ -3,6 +3,7 @@
 module macro_enable_checks;
   import eq_pkg::TAPS;
 
+  localparam int NTAP = 2 * TAPS;
   localparam int WPT = (72 * TAPS + 63) / 64;
   localparam int STARTUP_WORD = 32 * WPT;
   localparam int CREDIT_CYCLES = 32;  // a read abandoned by hresetn may still be performed this late
@@ -21,10 +22,16 @@ module macro_enable_checks;
   bit load_dirty = 0;
   int load_watch = 0;
   int load_checks = 0;
+  int window_probes [8][NTAP];
+  bit window_rose [8][NTAP];
+  bit window_armed = 0;                  // set once the first compute reset has acted
+  logic [2:0] valid_edges = '0;          // in_valid at the last three rising edges, newest in bit 0
+  int window_loads = 0;
+  int window_closed_edges = 0;
 
   // PROBE REGISTRATION
 
-  function automatic int memory_index(input string path, input string name, input int count);
+  function automatic int path_index(input string path, input string name, input int count);
     for (int start = 0; start + name.len() <= path.len(); start++) begin
       if (path.substr(start, start + name.len() - 1) != name)
         continue;
@@ -40,7 +47,7 @@ module macro_enable_checks;
 
   function automatic int register_probe(input string path, input bit capture);
     int memory;
-    memory = capture ? memory_index(path, "capture_mem", 3) : memory_index(path, "coef_mem", 2);
+    memory = capture ? path_index(path, "capture_mem", 3) : path_index(path, "coef_mem", 2);
     if (memory < 0)
       trieste_eq_tb.fail("macro_probe", {"no memory number in ", path});
     else if (capture)
@@ -50,15 +57,32 @@ module macro_enable_checks;
     return memory;
   endfunction
 
+  function automatic bit window_known(input int tile, input int tap);
+    return tile >= 0 && tile < 8 && tap >= 0 && tap < NTAP;
+  endfunction
+
+  function automatic void register_window_probe(input string path, input int tile, input int tap);
+    if (!window_known(tile, tap))
+      trieste_eq_tb.fail("window_probe", $sformatf("no tile and tap in %s (%0d, %0d)", path, tile, tap));
+    else
+      window_probes[tile][tap]++;
+  endfunction
+
   initial begin
     #1;
     if (capture_probes != 3 || coef_probes != 2)
       trieste_eq_tb.fail("macro_probe", $sformatf("%0d capture and %0d coefficient macros probed, 3 and 2 expected",
                                                   capture_probes, coef_probes));
+    for (int tile = 0; tile < 8; tile++)
+      for (int tap = 0; tap < NTAP; tap++)
+        if (window_probes[tile][tap] != 1)
+          trieste_eq_tb.fail("window_probe", $sformatf("%0d probes on the window register of tile %0d tap %0d",
+                                                       window_probes[tile][tap], tile, tap));
   end
 
   final
-    $display("macro enables checked over %0d capture reads and %0d LOADs", capture_reads, load_checks);
+    $display("macro enables checked over %0d capture reads, %0d LOADs, %0d window loads and %0d edges without a window",
+             capture_reads, load_checks, window_loads, window_closed_edges);
 
   // CAPTURE MEMORY ENABLES
 
@@ -153,6 +177,39 @@ module macro_enable_checks;
     end
   end
 
+  // WINDOW REGISTER CLOCKS
+
+  function automatic void window_clock_rose(input int tile, input int tap);
+    if (window_known(tile, tap))
+      window_rose[tile][tap] = 1;
+  endfunction
+
+  always @(posedge trieste_eq_tb.clk)
+    valid_edges = {valid_edges[1:0], trieste_eq_tb.in_valid};
+
+  // A window is valid at edge n only if in_valid was sampled high at edge n-2, through the input register and the
+  // feeder's valid register, and a reset can only clear it. The rises of edge n are judged at the falling edge
+  // after it, so the order of the processes at the rising edge does not matter.
+  always @(negedge trieste_eq_tb.clk) begin
+    if (trieste_eq_tb.reset_acted)
+      window_armed = 1;
+    for (int tile = 0; tile < 8; tile++)
+      for (int tap = 0; tap < NTAP; tap++)
+        if (window_rose[tile][tap]) begin
+          window_rose[tile][tap] = 0;
+          if (!window_armed)
+            continue;
+          if (!valid_edges[2])
+            trieste_eq_tb.fail("window_enable",
+                               $sformatf("window register of tile %0d tap %0d clocked without a valid window",
+                                         tile, tap));
+          else
+            window_loads++;
+        end
+    if (window_armed && !valid_edges[2])
+      window_closed_edges++;
+  end
+
 endmodule
 
 // MACRO PROBES
@@ -190,7 +247,33 @@ module coef_memory_probe (
 
 endmodule
 
+// WINDOW CLOCK PROBE
+
+module window_clock_probe #(
+  parameter int TILE = -1,  // from the instance path when not given
+  parameter int TAP = -1
+) (
+  input logic gated_clk
+);
+
+  int tile = TILE;
+  int tap = TAP;
+
+  initial begin
+    if (tile < 0)
+      tile = trieste_eq_tb.u_macro_checks.path_index($sformatf("%m"), "g_tile", 8);
+    if (tap < 0)
+      tap = trieste_eq_tb.u_macro_checks.path_index($sformatf("%m"), "g_tap", 2 * eq_pkg::TAPS);
+    trieste_eq_tb.u_macro_checks.register_window_probe($sformatf("%m"), tile, tap);
+  end
+
+  always @(posedge gated_clk)
+    trieste_eq_tb.u_macro_checks.window_clock_rose(tile, tap);
+
+endmodule
+
 bind trieste_eq_tb macro_enable_checks u_macro_checks ();
 bind fakeram_256x64 capture_memory_probe u_enable_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
 bind fakeram7_128x64 coef_memory_probe u_enable_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in),
                                                        .wd_in(wd_in));
+bind eq_tile_tap window_clock_probe u_window_probe (.gated_clk(window_clk));

@@ -103,7 +103,7 @@ Open:
 - where the first detailed route's violations lie: `scripts/drc_classes.tcl` sorts the router's
   reports, but the flow reports only from the fifth pass on (1 violation left on clean_signoff);
 - three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst);
-  two of them are caught by the macro-pin checks outside the sign-off (tb/macro_checks.sh);
+  all three are caught by the enable checks outside the sign-off (tb/macro_checks.sh);
 - release 1.0 is not tagged: it waits for a clean `make signoff` that passes at both levels.
 
 ## Layout of the repository
