@@ -124,13 +124,13 @@ Sample and symbol formats
 ``in_data`` and ``in_valid`` are sampled at edge(c) and form the input of
 cycle c. Samples are 6-bit two's complement.
 
-=================  ==============================  ========================
-bits               field                           notes
-=================  ==============================  ========================
-``12n+5 : 12n``    X sample n, I                   n = 0..7, 0 is earliest
-``12n+11 : 12n+6`` X sample n, Q
-``96+12n+5 ...``   Y sample n, I and Q likewise
-=================  ==============================  ========================
+==================  ==============================  ========================
+bits                field                           notes
+==================  ==============================  ========================
+``12n+5 : 12n``     X sample n, I                   n = 0..7, 0 is earliest
+``12n+11 : 12n+6``  X sample n, Q
+``96+12n+5 ...``    Y sample n, I and Q likewise
+==================  ==============================  ========================
 
 Symbol k (k = 0..3) of cycle c is the sample at index 2k of that cycle. Its
 window is the ``TAPS`` samples at indices 2k, 2k-1, ... 2k-TAPS+1 of each
@@ -144,13 +144,13 @@ consumer samples them at edge(c+8)). ``out_valid`` in cycle c+8 equals
 ``in_valid`` of cycle c. While ``out_valid`` is low, ``out_data`` keeps its
 last value. Both are zero after a compute reset.
 
-==================  ===========================  =========
+==================  ============================  =========
 bits                field
-==================  ===========================  =========
-``16k+7 : 16k``     X symbol k, I                k = 0..3
+==================  ============================  =========
+``16k+7 : 16k``     X symbol k, I                 k = 0..3
 ``16k+15 : 16k+8``  X symbol k, Q
 ``64+16k ...``      Y symbol k, I and Q likewise
-==================  ===========================  =========
+==================  ============================  =========
 
 Tiles
 -----
@@ -182,7 +182,7 @@ Filter
     a_Q = sum_i ( cI_own[i]*xQ[i] + cQ_own[i]*xI[i] + cI_cross[i]*zQ[i] + cQ_cross[i]*zI[i] )
     y_I = sat_8(floor((a_I + 16) / 32))      y_Q likewise
 
-  |a| is at most 16,384 times ``TAPS``, so ``a`` needs 17 bits at ``TAPS`` = 3
+  \|a\| is at most 16,384 times ``TAPS``, so ``a`` needs 17 bits at ``TAPS`` = 3
   and 18 bits at 5 and 6.
 
 Error
@@ -211,7 +211,7 @@ Gradient
     g_Q = e_Q*sI - e_I*sQ
 
   This is ``e * conj(s)`` formed from the sample parts, so a sample with
-  sQ = -32 gives the correct sign. |g| <= 512, held in 11 bits.
+  sQ = -32 gives the correct sign. \|g\| <= 512, held in 11 bits.
 
 Update
   ``T <- sat_18(T + g * 2^mu)`` for I and Q of every tap, with ``mu`` in 0..7.
@@ -242,7 +242,7 @@ M1     coefficient times sample, first reduction         t+1
 M2     further reduction                                 t+2
 A      adder tree to a carry-save pair                   t+3
 Y      final add, round, saturate; drives ``y_data``     t+4
-E1     P = |y|^2                                         t+5
+E1     P = \|y\|^2                                       t+5
 E2     ring decision and d = R - P                       t+6
 E3     y*d, first part                                   t+7
 E4     round and saturate to 4 bits                      t+8
@@ -440,33 +440,33 @@ end with ERROR. Writes to read-only registers are ignored with OKAY.
 
 Register map (byte addresses):
 
-==========  ================  ======  ===========================================
-address     name              access  contents
-==========  ================  ======  ===========================================
-0x0000      ``ID``            RO      0x5445_0000 + TAPS*256 + WPT
-0x0004      ``STATUS``        RO      [2:0] phase, [3] operation busy, [4] commit
-                                      armed, [5] CAP_BUSY, [6] CAP_DONE
-0x0008      ``COUNTER``       RO      counter in the cycle the read is performed
-0x000C      ``EFFECTIVE``     RO      counter at the last commit
-0x0010      ``APPLY``         RW      apply cycle
-0x0014      ``COMMAND``       WO      [3:0] command, [5:4] slot; arms a commit
-0x0018      ``COUNTER_PRESET`` RW     value for SET_COUNTER
-0x0020      ``MU``            shadow  [2:0] step size shift
-0x0024      ``HOLD``          shadow  [7:0] hold mask, bit j for tile j
-0x0028      ``R_CMA``         shadow  [15:0]
-0x002C      ``R_MMA0``        shadow  [15:0]
-0x0030      ``R_MMA1``        shadow  [15:0]
-0x0034      ``R_MMA2``        shadow  [15:0]
-0x0038      ``DUR_X``         shadow  [31:0] CMA_X duration in cycles
-0x003C      ``DUR_ALL``       shadow  [31:0] CMA_ALL duration in cycles
-0x0040      ``IRQ_ENABLE``    RW      [3:0] event enables, immediate
-0x0044      ``IRQ_STATUS``    RW1C    [0] operation done, [1] LATE, [2] DROPPED,
-                                      [3] capture done
-0x2000      coefficient mem.  RW      word a at 0x2000 + 8a: low half at +0,
-                                      high half at +4
-0x4000      capture mem.      RO      memory m, row r at 0x4000 + 0x800*m + 8r:
-                                      low half at +0, high half at +4
-==========  ================  ======  ===========================================
+==========  ==================  ======  ===========================================
+address     name                access  contents
+==========  ==================  ======  ===========================================
+0x0000      ``ID``              RO      0x5445_0000 + TAPS*256 + WPT
+0x0004      ``STATUS``          RO      [2:0] phase, [3] operation busy, [4] commit
+                                        armed, [5] CAP_BUSY, [6] CAP_DONE
+0x0008      ``COUNTER``         RO      counter in the cycle the read is performed
+0x000C      ``EFFECTIVE``       RO      counter at the last commit
+0x0010      ``APPLY``           RW      apply cycle
+0x0014      ``COMMAND``         WO      [3:0] command, [5:4] slot; arms a commit
+0x0018      ``COUNTER_PRESET``  RW      value for SET_COUNTER
+0x0020      ``MU``              shadow  [2:0] step size shift
+0x0024      ``HOLD``            shadow  [7:0] hold mask, bit j for tile j
+0x0028      ``R_CMA``           shadow  [15:0]
+0x002C      ``R_MMA0``          shadow  [15:0]
+0x0030      ``R_MMA1``          shadow  [15:0]
+0x0034      ``R_MMA2``          shadow  [15:0]
+0x0038      ``DUR_X``           shadow  [31:0] CMA_X duration in cycles
+0x003C      ``DUR_ALL``         shadow  [31:0] CMA_ALL duration in cycles
+0x0040      ``IRQ_ENABLE``      RW      [3:0] event enables, immediate
+0x0044      ``IRQ_STATUS``      RW1C    [0] operation done, [1] LATE, [2] DROPPED,
+                                        [3] capture done
+0x2000      coefficient mem.    RW      word a at 0x2000 + 8a: low half at +0,
+                                        high half at +4
+0x4000      capture mem.        RO      memory m, row r at 0x4000 + 0x800*m + 8r:
+                                        low half at +0, high half at +4
+==========  ==================  ======  ===========================================
 
 Reading a shadow register returns its pending value. Unused bits read as
 zero. Every register resets to zero. A read of ``COMMAND`` returns zero. ``IRQ_STATUS`` bits are set by their events and cleared by writing

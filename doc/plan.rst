@@ -13,12 +13,12 @@ floorplan, the clocks and the budgets that follow from them.
 Levels
 ------
 
-=======  ==============  =========================  ==========  ===============
-level    module          sign-off configuration     instances   planned cells
-=======  ==============  =========================  ==========  ===============
-top      ``trieste_eq``  ``signoff/trieste_eq.toml``  1         12,000 of its own
-tile     ``eq_tile``     ``signoff/eq_tile.toml``     8         24,000 each
-=======  ==============  =========================  ==========  ===============
+=======  ==============  ===========================  ==========  =================
+level    module          sign-off configuration       instances   planned cells
+=======  ==============  ===========================  ==========  =================
+top      ``trieste_eq``  ``signoff/trieste_eq.toml``  1           12,000 of its own
+tile     ``eq_tile``     ``signoff/eq_tile.toml``     8           24,000 each
+=======  ==============  ===========================  ==========  =================
 
 The tile is hardened first. Its abstract LEF and its Liberty views for the
 slow and fast corners feed the top, which places the eight copies in one

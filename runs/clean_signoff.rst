@@ -73,8 +73,7 @@ cells).
 Sign-off of the top: what failed and why
 ----------------------------------------
 
-``equiv`` (5 points), ``rtl`` (358 registers), ``gatesim`` (8 of 24 runs),
-``power`` and ``ir`` (the workload fails on the final netlist)
+``equiv`` (5 points), ``rtl`` (358 registers), ``gatesim`` (8 of 24 runs), ``power`` and ``ir`` (the workload fails on the final netlist)
     One defect. The scan chains are stitched again by clock leaf after the
     tree (``flow/common/scan_restitch.tcl``). To find a chain's tail it
     walked back from the scan output port through buffers, and one of them

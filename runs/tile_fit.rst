@@ -1,5 +1,5 @@
 Tile: fitted wire values, scan stitched by leaf, views without the output load
-=============================================================================
+==============================================================================
 
 Run tile_fit rebuilt the tile from an empty build folder with the tile flow of
 commit 9a25c97 (``make tile-views``): synthesis to placement on 6 threads

@@ -13,13 +13,13 @@ estimate that the tree stage balances on.
 Register clock arrivals, midway between early and late at the slow corner,
 as sign-off takes them for the port budgets (tiles and SRAMs left out):
 
-==================================  ==========  =========  ==========
-reading of run top_fix              registers   mean       spread
-==================================  ==========  =========  ==========
-after the tree, placement estimate  493 to 546  508.4 ps   52 ps
-global route, global-route estimate 500 to 590  534.0 ps   90 ps
-routed, extracted                   466 to 568  499.5 ps   102 ps
-==================================  ==========  =========  ==========
+===================================  ==========  =========  ==========
+reading of run top_fix               registers   mean       spread
+===================================  ==========  =========  ==========
+after the tree, placement estimate   493 to 546  508.4 ps   52 ps
+global route, global-route estimate  500 to 590  534.0 ps   90 ps
+routed, extracted                    466 to 568  499.5 ps   102 ps
+===================================  ==========  =========  ==========
 
 Per register driver (190 of them), extraction less estimate:
 

@@ -72,15 +72,15 @@ the input register rather than under their tiles (median x of lane 1 at
 placement to the middle of the two tile pins it drives, in the band for row
 0 and in the channel below rows 1 and 2, and compared:
 
-===========================================  ===============  ================
-figure                                       placer alone     feeders moved
-===========================================  ===============  ================
-worst slack into a tile pin                  +0.1891 ns       +0.0905 ns
-worst feeder to tile path                    not in the worst +0.0905 ns
+===========================================  ================  ================
+figure                                       placer alone      feeders moved
+===========================================  ================  ================
+worst slack into a tile pin                  +0.1891 ns        +0.0905 ns
+worst feeder to tile path                    not in the worst  +0.0905 ns
                                              10 endpoints
-global route wirelength                      393,585 um       448,575 um
-global route, extra iterations               9                17
-===========================================  ===============  ================
+global route wirelength                      393,585 um        448,575 um
+global route, extra iterations               9                 17
+===========================================  ================  ================
 
 The move made things worse. A feeder flop drives ``win_x[i]`` of one tile
 and ``win_y[i]`` of its neighbour, and the tile's own pin placement puts

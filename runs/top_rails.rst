@@ -42,15 +42,15 @@ Fixes
 Results through detailed routing
 --------------------------------
 
-==========================  ==================  ==================
-stage                       top_sram_tracks     top_rails
-==========================  ==================  ==================
-placement, setup (ideal)    +57.5 ps            +57.3 ps
-after the tree and repair   +21.1 / +14.0 ps    +17.0 / +13.4 ps
-hold buffers after the tree 3,900               4,376
-clk driver means            508 to 586 ps       508 to 597 ps
-global route                no overflow         no overflow, +11.6 / +14.7 ps
-==========================  ==================  ==================
+===========================  ==================  =============================
+stage                        top_sram_tracks     top_rails
+===========================  ==================  =============================
+placement, setup (ideal)     +57.5 ps            +57.3 ps
+after the tree and repair    +21.1 / +14.0 ps    +17.0 / +13.4 ps
+hold buffers after the tree  3,900               4,376
+clk driver means             508 to 586 ps       508 to 597 ps
+global route                 no overflow         no overflow, +11.6 / +14.7 ps
+===========================  ==================  =============================
 
 Detailed routing took far longer than before. Its first 40 minutes shared
 the machine with a second top run, whose router and this one's together ran
@@ -66,6 +66,9 @@ second iteration. It was started again from the global route alone::
 
 The six that stayed are spacing and one short on M2 and M3 in the south
 strip, between x = 109 and 169 um, beside the coefficient SRAMs.
+
+::
+
     [INFO DRT-0199]   Number of violations = 0.
 
 Its sixth iteration, on stubborn tiles, cleared them. The restarted router

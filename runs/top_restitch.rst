@@ -1,5 +1,5 @@
 Top: hold buffers traced to their paths, scan stitched by leaf, late branches moved up
-==================================================================================
+======================================================================================
 
 Run top_split's tree database holds 4,990 hold buffers for 1,931 top
 registers. We traced every buffer chain in its tree database (``4_cts.odb``) back to the
