@@ -375,9 +375,13 @@ configuration.
 ECO
 ---
 
-The top's last repair runs on the routed database in the detailed route's
-own session (``flow/trieste_eq/eco_route.tcl``, the flow's hook after the
-detailed route). The router keeps its view of the design within a session
+Each level's last repair runs on the routed database in the detailed
+route's own session (``flow/common/eco.tcl``, called by each level's hook
+after the detailed route). The tile's was added after run clean_grt, whose
+routed tile missed the slew limit on 31 pins of one 120-load net (353 ps
+against 320 ps) that every estimate had read under 256 ps. The tile repairs
+hold to 10 ps, since hold inside a block reads 4 to 6 ps worse in flat
+timing than in the block alone. The router keeps its view of the design within a session
 and, called again, reroutes only what changed, as it does after antenna
 repair. A routed database read back in a new session is routed again from
 the guides over its old wires: on run top_leaf such an ECO walked the whole

@@ -40,7 +40,8 @@ TILE_PLACE_FILES = $(TILE_CONFIG_FILES) flow/common/scan.tcl flow/common/scan_sw
   flow/common/scan_stitch.tcl flow/eq_tile/rc.tcl flow/eq_tile/rc_fitted.tcl flow/eq_tile/pdn.tcl flow/eq_tile/pins.tcl \
   flow/eq_tile/datapath_place.tcl flow/eq_tile/place_checks.tcl
 TILE_FINISH_FILES = $(TILE_CONFIG_FILES) flow/eq_tile/rc.tcl flow/eq_tile/rc_fitted.tcl flow/eq_tile/post_cts.tcl \
-  flow/common/scan.tcl flow/common/scan_restitch.tcl flow/common/clock_balance.tcl
+  flow/common/scan.tcl flow/common/scan_restitch.tcl flow/common/clock_balance.tcl flow/common/eco.tcl \
+  flow/eq_tile/eco_route.tcl
 TILE_RTL_FILES = $(shell $(TILE_ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 
 .PHONY: tile-stamp-always

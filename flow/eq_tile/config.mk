@@ -63,3 +63,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTE
+# The last repair runs in the detailed route's own session (eco_route.tcl).
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW)/eco_route.tcl

@@ -1,0 +1,217 @@
+# ECO on a routed level, in the detailed route's own session.
+#
+# Sourced by each level's hook after the detailed route
+# (POST_DETAIL_ROUTE_TCL). The router keeps its view of the design within
+# one session and reroutes only what changed when it is called again, as it
+# does after antenna repair. Read back in a new session, the same database
+# is routed again from the guides over its old wires, which did not converge
+# on the top (DRT-1231). So the last repair runs there, before the routed
+# database is written.
+#
+# The level's hook extracts the database, reads its constraints at both
+# corners and calls eco_run, which repairs only when the routed database
+# misses a limit: negative setup or hold slack, or a slew or capacitance
+# violation. It repairs slew to 5% under the limit (splitting the long wires
+# and upsizing the buffers that the repair leaves over it), setup to 5 ps
+# and hold to the level's margin, legalizes the new and resized cells with
+# every other cell locked, reroutes the changed nets in the global router
+# and calls the detailed router again.
+
+proc eco_extract { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc eco_report { label } {
+  utl::info FLW 960 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance violations." $label \
+    [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_misses { } {
+  return [expr { [sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max] < 0
+                 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 }]
+}
+
+# Buffers still over the slew limit after repair_design take the strongest
+# buffer of their threshold voltage. On run clean_signoff repair_design left
+# three BUFx5 cells at 322 to 338 ps against 320 ps, each driving 120 fF of
+# wire to five tiles' configuration pins: it judges a net that it changes
+# by the placement estimate, which reads such a net faster than extraction.
+proc eco_upsize_slow_buffers { limit } {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> vt] } {
+      continue
+    }
+    set strong BUFx16f_ASAP7_75t_$vt
+    if { $master eq $strong } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/Y"]
+    if { $pin eq "" } {
+      utl::error FLW 969 "No timing pin for [$inst getName]/Y."
+    }
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew <= $limit } {
+      continue
+    }
+    set new_master [[ord::get_db] findMaster $strong]
+    if { $new_master eq "NULL" } {
+      utl::error FLW 969 "No master $strong."
+    }
+    $inst swapMaster $new_master
+    incr sized
+    utl::info FLW 958 [format "ECO: %s %s at %.0f ps becomes %s." [$inst getName] $master $slew $strong]
+  }
+  utl::info FLW 958 "ECO: $sized slow buffers upsized."
+}
+
+# A standard cell's input over the slew limit at the far end of a long wire is not
+# mended by a stronger driver, since the wire's resistance sets the slew
+# there: on run top_fix u_sequencer/_2089_/C read 327 ps against 320 ps at
+# the end of a 130 um wire whose BUFx3 driver had 134 ps at its output. Each
+# such net gets a buffer halfway from its driver to the centre of the loads
+# in the far half of the net, which then drives those loads. This runs right
+# after repair_design, before any cell is resized outside the resizer, so
+# that the insertion starts from a consistent parasitic state.
+# The centre of a pin's shapes, in database units.
+proc eco_pin_location { pin } {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc eco_split_slow_wires { limit cell } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set slow {}
+  foreach net [get_nets *] {
+    if { [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output && is_hierarchical==0"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input && is_hierarchical==0"]
+    if { [llength $driver] != 1 || [llength $loads] == 0 } {
+      continue
+    }
+    set worst 0.0
+    foreach pin $loads {
+      # The tile's and the SRAMs' views set no slew limit on their inputs;
+      # the limit is the standard cells' own.
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if { $master eq "eq_tile" || [string match fakeram* $master] } {
+        continue
+      }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      set worst [expr { max($worst, $slew) }]
+    }
+    if { $worst > $limit } {
+      lappend slow [list $net $driver $loads $worst]
+    }
+  }
+  set count 0
+  foreach entry $slow {
+    lassign $entry net driver loads worst
+    lassign [eco_pin_location $driver] driver_x driver_y
+    set placed {}
+    set farthest 0
+    foreach pin $loads {
+      lassign [eco_pin_location $pin] x y
+      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      lappend placed [list $pin $x $y $distance]
+      set farthest [expr { max($farthest, $distance) }]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load_entry $placed {
+      lassign $load_entry pin x y distance
+      if { $distance >= $farthest / 2.0 } {
+        lappend far $pin
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    set x [expr { ($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu }]
+    set y [expr { ($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu }]
+    set name eco_split_$count
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins $far -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 985 [format "ECO: %s at %.0f ps: a buffer for %d of %d loads, %.1f um from its driver." \
+      [get_full_name $net] $worst [llength $far] [llength $loads] [expr { $farthest / double($dbu) }]]
+  }
+  utl::info FLW 986 "ECO: $count slow wires split."
+}
+
+proc eco_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_run { hold_margin } {
+  eco_report "Routed, before the ECO"
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -violators
+
+  if { ![eco_misses] } {
+    utl::info FLW 967 "ECO: the routed database meets every limit, nothing to repair."
+  } else {
+    # The routed database before the ECO is kept, so that a failed ECO does
+    # not cost the route.
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [eco_state $inst]
+    }
+
+    # REPAIR
+    global_route -start_incremental
+    repair_design -slew_margin 5 -verbose
+    eco_split_slow_wires 304 BUFx6f_ASAP7_75t_L
+    eco_upsize_slow_buffers 304
+    # Setup is repaired to 5 ps: on run clean_signoff the routed top missed by
+    # 6.7 ps on scan_out[12], a tile's scan output through three BUFx3 cells.
+    repair_timing -setup -setup_margin 5 -verbose
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 2 -verbose
+
+    # LEGALIZATION
+    # Only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]
+           && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $before $name] || [dict get $before $name] ne [eco_state $inst] } {
+        incr changed
+      }
+    }
+    utl::info FLW 961 "ECO: $changed new or changed cells."
+
+    # ROUTING
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+  }
+}
