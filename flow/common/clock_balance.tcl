@@ -323,6 +323,60 @@ proc clock_split_wide_leaves { clock span } {
   utl::info FLW 962 "Clock $clock: $split wide leaves cut in two."
 }
 
+# FAR CLOCK LOADS
+# The stock tree left one branch at the top with a BUFx24 driving 17 buffers
+# up to 190 um away, which came out at 344 ps of slew at its far end once
+# routed (run clean_grt). A clock net whose farthest load stands more than
+# the reach from its driver gets a buffer at the centre of its loads in the
+# far half, which then drives them, before the branches are lined up.
+proc clock_split_far_loads { reach } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  foreach net [get_nets *] {
+    if { [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output && is_hierarchical==0"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input && is_hierarchical==0"]
+    if { [llength $driver] != 1 || [llength $loads] < 2 } {
+      continue
+    }
+    lassign [clock_pin_location $driver] driver_x driver_y
+    set placed {}
+    set farthest 0
+    foreach pin $loads {
+      lassign [clock_pin_location $pin] x y
+      set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+      lappend placed [list $pin $x $y $distance]
+      set farthest [expr { max($farthest, $distance) }]
+    }
+    if { $farthest <= $reach * $dbu } {
+      continue
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $placed {
+      lassign $entry pin x y distance
+      if { $distance >= $farthest / 2.0 } {
+        lappend far $pin
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    set x [expr { $sum_x / [llength $far] / $dbu }]
+    set y [expr { $sum_y / [llength $far] / $dbu }]
+    set name clkfar_$::clock_balance_count
+    incr ::clock_balance_count
+    insert_buffer -buffer_cell $::clock_balance_leaf_cell -load_pins $far -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr split
+    utl::info FLW 953 [format "%s: %d of %d loads up to %.1f um away behind a buffer at their centre." \
+      [get_full_name $net] [llength $far] [llength $loads] [expr { $farthest / double($dbu) }]]
+  }
+  utl::info FLW 965 "$split clock nets with far loads split."
+}
+
 # LATE BRANCHES
 # Balancing only delays, so a branch that comes out late sets the spread: the
 # feeders' window-gate branches, whose leaf buffers were moved to their

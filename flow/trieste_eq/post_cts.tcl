@@ -28,6 +28,12 @@ foreach clock { clk hclk } {
 }
 estimate_parasitics -placement
 
+# FAR CLOCK LOADS
+# A clock net with loads more than 100 um from its driver gets a buffer among
+# the far ones (clock_balance.tcl).
+clock_split_far_loads 100
+estimate_parasitics -placement
+
 # WIDE LEAVES
 # Before the branches are lined up, every leaf wider than 40 um is cut in
 # two (clock_balance.tcl).
