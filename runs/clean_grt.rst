@@ -56,7 +56,7 @@ the top): the routed tile read 49 slew violations, setup +21.5 ps and hold
 buffered 51 of the 90 loads of ``net3407`` and the 3 of ``net3408``, and one
 hold buffer went in, 7 cells in all. Its sign-off passed every check but
 ``record`` (27 passed; electrical 13 of 13; setup +23.1 ps, hold +11.7 ps,
-power 15.394 mW).
+power 15.394 mW; ``runs/signoff_eq_tile_eco.txt``).
 
 Top
 ---
@@ -107,9 +107,20 @@ Sign-off of the top (``runs/signoff_trieste_eq_grt.txt``):
   ``BUFx24`` at (165.7, 100.4) um drives 17 buffers spread from x = 47 to
   143 um and y = 9 to 34 um, about 190 um from the driver at the farthest.
   On run top_fix the same net read 275 ps at its worst load. The ECO
-  repairs signal nets only, so it left these. The fix that follows is a
-  repeater on such a branch at the tree stage, or the ECO's split applied to
-  clock nets; neither is in the flow yet.
+  repairs signal nets only, so it left these.
+
+Fix, committed after this run (3ed7bd5): at the tree stage, a clock net whose
+loads stand more than 100 um from its driver gets a ``BUFx12f`` at the
+centre of its far loads, before the branches are lined up. Trial
+top_far_split took this run's placement through the tree and global route
+(6 threads, beside the sign-off). It split 8 nets, ``clknet_2_2_1_clk``
+among them (16 of 16 loads behind the new buffer). Read on global routes
+with the same script, no clock pin was over 200 ps (worst 167 ps at
+``clkfar_275128/A``), where this run's database read 21 pins over 200 ps
+and 407 ps at ``clkbal_1795272/A``. The register drivers came out at 586 to
+631 ps after the second balance (588 to 656 ps here), global-route setup
++35.3 ps and hold +14.7 ps, with 577 hold buffers at global route against
+82 here. Neither trial was routed.
 
 Checks not yet read at the time of this record are listed in the README as
 open.

@@ -49,3 +49,7 @@ clean_signoff,trieste_eq,final,-0.0067,,0.0114,0,0,,13824,,0180804,make signoff 
 tile_balance,eq_tile,final,0.0223,0.00,,0,0,,26337,0.19,7abfbdc,clean_signoff placement; leaf drivers balanced to the 90th percentile; clock spread 72.8 ps SS and 46.2 ps FF routed; 144 balance buffers; no sign-off run
 top_fix,trieste_eq,final,0.0191,,0.0080,0,0,,13898,9.27,465ffcb,top from the tree on with restitch/ECO/constraint fixes on clean_signoff's tile and placement; ECO 281 cells; sign-off 27 passed; fails 1 slew pin (327 ps) and clk port skew 52.4 ps; levels failed on a missing tile report (passes with it); own checks 23 of 31 (clock); flat FF func hold -4.7 ps
 top_grt_balance,trieste_eq,5_1_grt,0.0112,0.00,0.0128,0,,,13977,,5242057,trial 2 of runs/top_grt_balance.rst on top_fix's tile and placement: tree balanced again on global routes (260 buffers; drivers 585 to 647 ps on global-route estimates); 256 hold buffers at global route; not routed
+clean_grt,eq_tile,final,0.0217,0.00,0.0124,0,0,3507.5,26337,0.19,5242057,make signoff in a clean clone; tile-views 49 min beside CI; own checks 23 of 23 (clock spread 72.8 ps SS / 46.2 ps FF); SIGNOFF FAIL on electrical (31 slew pins of one 120-load net; up to 353 ps) and record (15.393 mW against 15.075)
+clean_grt,trieste_eq,final,0.0690,,0.0091,0,0,,14312,,5242057,make signoff in a clean clone; top 2 h 56 min (first DRT 63 min + ECO session 88 min on 14 threads beside trials); tree balanced again on global routes (217 buffers); 82 hold buffers at global route; sign-off: port skew and signal slew fixed; electrical fails on 3 to 4 clock pins of one stock-tree branch (344 ps)
+tile_eco,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,,0.19,c8a437e,clean_grt's tile from its global route with the tile ECO (6 threads); ECO split 2 nets and 4 repair buffers, 7 cells; sign-off 27 passed, only record fails (15.394 mW)
+top_far_split,trieste_eq,5_1_grt,0.0353,0.00,0.0147,0,,,,,3ed7bd5,clean_grt's tile and placement; far clock loads split at the tree stage (8 nets); no clock pin over 200 ps on global routes (worst 167 ps; clean_grt 21 pins, worst 407 ps); 577 hold buffers at global route; not routed

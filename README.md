@@ -10,11 +10,11 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-![routed top](runs/top_fix_routed.png)
+![routed top](runs/clean_grt_top_routed.png)
 
-The routed top of run top_fix (top flow of commit 465ffcb on the tile of run clean_signoff),
-431 x 259 um, with the notch empty and the eight hardened tiles on their grid; its sign-off
-fails on one slew pin and one clock-skew item (below). The last top that signed off is run
+The routed top of run clean_grt (`make signoff` in a clean clone of commit 5242057),
+431 x 259 um, with the notch empty and the eight hardened tiles on their grid. Its sign-off
+fails on the slew of 3 to 4 clock pins (below). The last top that signed off is run
 top_eco's (runs/top_eco_routed.png).
 
 ![routed tile](runs/clean_tile_routed.png)
@@ -24,31 +24,34 @@ The routed tile of run clean_signoff (`make signoff` in a clean clone of commit 
 
 ## Targets and results
 
-Run clean_signoff is `make signoff` from a clean checkout of commit 0180804 with an empty
-build folder (runs/clean_signoff.rst, console log in runs/clean_signoff_log.txt). Its tile gives
-SIGNOFF PASS; its top gives SIGNOFF FAIL, on three flow defects that the commits after it fix
-(below). The last top that signed off is run top_eco (flow at commit 919cf2b), which the
-committed flow no longer rebuilds. Each row names its run; runs/runs.csv gives each run's commit.
+Run clean_grt is `make signoff` from a clean checkout of commit 5242057 with an empty build
+folder (runs/clean_grt.rst, console log in runs/clean_grt_log.txt). Neither level signs off
+on it: the tile misses the slew limit on 31 pins of one net and its record, and the top
+misses the slew limit on 3 to 4 clock pins. The commits after it fix both in the flow (tile
+ECO, c8a437e; far clock loads split at the tree stage, 3ed7bd5), shown on trials that were
+not taken through a whole run. The last tile that signed off is run clean_signoff's (commit
+0180804), the last top run top_eco's (flow at commit 919cf2b). Each row names its run;
+runs/runs.csv gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile setup and hold, SS and FF, func and shift, 5% OCV | no violation | +13.7 ps setup, +12.5 ps hold (sign-off) | clean_signoff |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record within 2% of runs/signoff.csv | clean_signoff, runs/signoff_eq_tile.txt |
-| tile static IR drop, DRC, LVS, routing, grid | 0.4%; no error | pass | clean_signoff |
-| tile power at the bench's workload | -- | 15.1 mW | clean_signoff |
-| tile cells | about 24,000 planned, 48,000 limit | 24,696 placed, 26,232 routed | clean_signoff |
-| tile starting utilization | 58% | 58.6% in an 86.6 x 64.8 um core | clean_signoff |
-| tile outline goal | at most 5,960 um2 | 5,959.1 um2 | clean_signoff |
-| SLVT share, tile | at most 28% | 0.0% placed, 0.19% routed | clean_signoff |
-| scripted register displacement | at most 1 um | 0.000 um after placement, tree and routing | clean_signoff |
-| tile clock insertion, SS / FF | 300 / 200 ps (plan) | 276.6 / 170.1 ps routed | clean_signoff |
-| tile clock spread, SS / FF | 80 / 55 ps (plan) | **87.8 / 56.9 ps routed: miss**; 72.8 / 46.2 ps with the tile's tree balanced | clean_signoff; tile_balance |
-| tile scan chains | every chain shifts | 2 of 2 (1,081 and 1,080 flops) | clean_signoff |
-| control outputs after reset | never unknown | pass | clean_signoff, four-state simulation |
+| tile setup and hold, SS and FF, func and shift, 5% OCV | no violation | +21.7 ps setup, +12.4 ps hold (sign-off) | clean_grt |
+| tile sign-off | SIGNOFF PASS | **FAIL** on run clean_grt: slew on 31 pins of one 120-load net (up to 353 ps against 320 ps) and the record (power 15.393 mW against 15.075 mW); trial tile_eco with the tile ECO passes every check but the record. SIGNOFF PASS on run clean_signoff (28 checks) | clean_grt, runs/signoff_eq_tile_grt.txt; tile_eco, runs/signoff_eq_tile_eco.txt; clean_signoff, runs/signoff_eq_tile.txt |
+| tile static IR drop, DRC, LVS, routing, grid | 0.4%; no error | pass | clean_grt |
+| tile power at the bench's workload | -- | 15.4 mW | clean_grt |
+| tile cells | about 24,000 planned, 48,000 limit | 24,696 placed, 26,337 routed | clean_grt |
+| tile starting utilization | 58% | 58.6% in an 86.6 x 64.8 um core | clean_grt |
+| tile outline goal | at most 5,960 um2 | 5,959.1 um2 | clean_grt |
+| SLVT share, tile | at most 28% | 0.0% placed, 0.19% routed | clean_grt |
+| scripted register displacement | at most 1 um | 0.000 um after placement, tree and routing | clean_grt |
+| tile clock insertion, SS / FF | 300 / 200 ps (plan) | 288.7 / 173.9 ps routed | clean_grt |
+| tile clock spread, SS / FF | 80 / 55 ps (plan) | 72.8 / 46.2 ps routed (87.8 / 56.9 ps before the balance, run clean_signoff) | clean_grt |
+| tile scan chains | every chain shifts | 2 of 2 (1,081 and 1,080 flops) | clean_grt |
+| control outputs after reset | never unknown | pass | clean_grt, four-state simulation |
 | throughput | 8,000 symbols per 1,000 cycles | 8,000 | bench run workload |
 | RTL against the model | bit-exact | all 12 bench runs pass | sign-off bench |
 | coverage | 90% lines and branches | passes | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors fail the enable checks outside the sign-off (tb/macro_checks.sh) | sign-off mutants |
 | top sign-off | SIGNOFF PASS | **FAIL** on run clean_signoff (equivalence, gate-level runs, power and IR from one restitch defect; 3 slew pins; setup -17.9 ps at scan_out[12]; hold -1.5 ps at FF on 22 in_data inputs; stale bump file). **FAIL** on run top_fix, with the fixes, on two items: one slew pin at 327 ps against 320 ps, and clk port-register skew 52.4 ps against 50 ps on 5 of 329 port registers; equivalence, gate-level runs, slack (36 of 36), power and IR pass. SIGNOFF PASS on run top_eco | clean_signoff; top_fix; top_eco |
 | top setup and hold with the fixes, 5% OCV | no violation | met in every mode and corner in sign-off (slack 36 of 36); flow's extracted reading +19.1 ps setup, +8.0 ps hold | top_fix |
 | top layout time | within a session | 2 h 7 min from synthesis to extracted timing (first detailed route 57 min, ECO reroute 49 min, 14 threads) | clean_signoff |
@@ -70,40 +73,29 @@ Closed:
 - the RTL of both levels at `TAPS` = 3, frozen at commit cf3d14e, bit-exact against the model in
   every bench run;
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on a clean clone of
-  commit 1c3ca33 in about 15 minutes on an idle machine;
-- the tile from a clean checkout: `make signoff` at commit 0180804 rebuilt it with the same
-  figures as run tile_fit and its sign-off gives SIGNOFF PASS (run clean_signoff);
+  commit 5242057 in about 19 minutes, beside a layout run;
+- the tile's clock spread: 72.8 / 46.2 ps routed at SS / FF against 80 / 55 ps, with every
+  own check of the tile passing (run clean_grt);
+- the top's port-register skew and its long signal wire (run top_fix's two sign-off misses),
+  and the SRAM clock that arrived 200 ps early: all pass on run clean_grt;
+- the three surviving mutants of the sign-off's draw fail the enable checks that run outside
+  the sign-off (tb/macro_checks.sh, tb/README.rst);
 - the hand-off views (`make views`) and the integration notes (doc/integration.rst); the views
   and the top's Liberty check (runs/top_liberty_check.txt) were run on the routed top of run
-  top_eco, and the notes give that run's figures; neither was repeated on run clean_signoff.
+  top_eco, and the notes give that run's figures; neither was repeated on a later run.
 
 Open:
-- the top at the committed flow: run clean_signoff's top failed sign-off. Its causes are fixed
-  in commits 6c94854 (scan restitch walked through a buffer shared with logic; slow buffers
-  upsized in the ECO; setup repaired in the ECO), f28b70b (the ECO and the extracted-timing stage
-  read the project's constraints after extraction, as sign-off does) and 465ffcb (bump sites).
-  Run top_fix (the top with these fixes on run clean_signoff's tile and placement,
-  runs/top_fix.rst) passes every one of those checks and fails on two others: one slew pin at the
-  far end of a 130 um wire (327 ps against 320 ps; the ECO upsizes drivers, and a wire this long
-  needs a buffer halfway), and the clk port-register skew (52.4 ps against 50 ps: the in_data
-  registers lie on leaves delayed to the register target, the ports count from the mean);
-- the top's own clock checks: insertion 626 ps against 600 ps and spread 325 ps against 100 ps
-  at SS on clean_signoff. `g_coef_mem[0]`'s clock arrives 200 ps early, because the SRAM's copy
-  of a leaf buffer skips that leaf's sink-side balance buffers, and the tile pins, lined up
-  within 10 ps after the tree, spread over 79 ps once routed;
-- flat timing at FF: hold -4.7 ps out of a tile (top_fix) and -9.9 ps into one (clean_signoff),
-  where the top's repair timed the path through the tile's fast view;
-- `make signoff` at one commit with SIGNOFF PASS at both levels and every own check passing;
-  the next clean run also carries the tile's tree balance (commit bccb527, run tile_balance);
-- the tile's clock spread (signoff/pending), fixed in the flow by the balance, not yet in a
-  clean run;
-- the top's hold buffers on `in_data` (about half of the 1,762 after the tree): the ports count
-  from the register nearest the mean arrival, with a zero minimum input delay and 5% OCV;
-- the ECO's reroute still walks the whole die (49 minutes for 123 cells on clean_signoff);
-- where the first detailed route's violations lie: `scripts/drc_classes.tcl` sorts the router's
-  reports, but the flow reports only from the fifth pass on (1 violation left on clean_signoff);
-- three surviving mutants that no test at the top's ports can reach (listed in tb/README.rst);
-  all three are caught by the enable checks outside the sign-off (tb/macro_checks.sh);
+- sign-off at both levels from one clean `make signoff`. On run clean_grt (commit 5242057) the
+  tile fails on the slew of one 120-load net and on its record, and the top on the slew of 3
+  to 4 clock pins of one stock-tree branch (signoff/pending, runs/clean_grt.rst). The tile ECO
+  (commit c8a437e, trial tile_eco passes every check but the record) and the split of far
+  clock loads (commit 3ed7bd5, trial top_far_split: no clock pin over 200 ps on global routes)
+  have not yet been through a whole run;
+- the records of both levels in runs/signoff.csv, renewed with `--record` on the first run of
+  the current flow that passes;
+- the top's own clock checks, flat timing, the hold buffers (1,850 after the tree, 2,016
+  routed on run clean_grt, about one per top register) and the ECO's reroute, which still walks
+  the whole die (88 minutes on run clean_grt): figures in runs/clean_grt.rst;
 - release 1.0 is not tagged: it waits for a clean `make signoff` that passes at both levels.
 
 ## Layout of the repository
