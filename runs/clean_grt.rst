@@ -97,10 +97,17 @@ flow's extracted reading            setup +19.1, hold     setup +69.0, hold
                                     +8.0 ps, 1 slew       +9.1 ps, 4 slew
 ==================================  ====================  ====================
 
-Sign-off of the top (``runs/signoff_trieste_eq_grt.txt``):
+Sign-off of the top (``runs/signoff_trieste_eq_grt.txt``): SIGNOFF FAIL, 27
+checks passed, failed ``clocks``, ``electrical`` and ``levels``, ``record``
+open. ``drc`` (40 minutes), ``lvs``, ``equiv``, ``gatesim`` (24 of 24),
+``slack`` (36 of 36: setup +65.7 ps, hold +9.1 ps), ``power`` (164.4 mW),
+``ir``, ``mutants`` and ``goals`` pass.
 
 - ``clocks`` now passes its port-register skew: the pending row of run
-  top_fix failed only because nothing failed under it.
+  top_fix failed only because nothing failed under it, and it is removed.
+- ``levels`` fails because the tile's own report of the same GDS says FAIL.
+- ``record`` is open: the row of run top_eco no longer matches the flow
+  (setup 65.7 against 107.8 ps, cell area, wire length).
 - ``electrical`` fails on 3 to 4 clock pins a corner, the inputs of balance
   buffers on ``clknet_2_2_1_clk``, at up to 344 ps against 320 ps
   (``clkbal_1795272/A``). That net is a branch of the stock tree: one
@@ -122,5 +129,13 @@ and 407 ps at ``clkbal_1795272/A``. The register drivers came out at 586 to
 +35.3 ps and hold +14.7 ps, with 577 hold buffers at global route against
 82 here. Neither trial was routed.
 
-Checks not yet read at the time of this record are listed in the README as
-open.
+Own checks and simulations of the top in the same run:
+
+- ``make own-checks-top``: 24 of 31. The IR sum passes (1.967% against 3%,
+  14,312 cells, 8.94% SLVT), hclk passes every budget, and the clk budgets
+  fail: routed spread 143.4 ps at SS and 172.0 ps at FF against 100 and
+  70 ps (313.1 and 283.9 ps on run top_fix), insertion 617.1 and 476.7 ps
+  against 600 and 420 ps;
+- ``make scan-sim-top``: 21 of 21 chains shift;
+- hold buffers (``scripts/hold_buffers.tcl``): 1,850 after the tree, 1,951
+  after global route, 2,016 routed.

@@ -52,16 +52,15 @@ runs/runs.csv gives each run's commit.
 | RTL against the model | bit-exact | all 12 bench runs pass | sign-off bench |
 | coverage | 90% lines and branches | passes | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors fail the enable checks outside the sign-off (tb/macro_checks.sh) | sign-off mutants |
-| top sign-off | SIGNOFF PASS | **FAIL** on run clean_signoff (equivalence, gate-level runs, power and IR from one restitch defect; 3 slew pins; setup -17.9 ps at scan_out[12]; hold -1.5 ps at FF on 22 in_data inputs; stale bump file). **FAIL** on run top_fix, with the fixes, on two items: one slew pin at 327 ps against 320 ps, and clk port-register skew 52.4 ps against 50 ps on 5 of 329 port registers; equivalence, gate-level runs, slack (36 of 36), power and IR pass. SIGNOFF PASS on run top_eco | clean_signoff; top_fix; top_eco |
-| top setup and hold with the fixes, 5% OCV | no violation | met in every mode and corner in sign-off (slack 36 of 36); flow's extracted reading +19.1 ps setup, +8.0 ps hold | top_fix |
-| top layout time | within a session | 2 h 7 min from synthesis to extracted timing (first detailed route 57 min, ECO reroute 49 min, 14 threads) | clean_signoff |
-| top hold buffers | well under one per top register | 1,762 after the tree (0.91 per register), 1,982 routed | clean_signoff |
-| top clock tree | balanced to the tiles | clk driver means 532.4 to 556.9 ps against 546.8 ps | clean_signoff |
-| top outline goal | at most 111,870 um2 | 111,870 um2 | top_eco |
-| top DRC, LVS, routing | no error | lvs and routing pass on clean_signoff; drc in runs/clean_signoff.rst | clean_signoff |
-| top setup and hold, 5% OCV | no violation | met on top_eco (setup +107.8 ps, hold +5.1 ps at FF); missed on clean_signoff as above | top_eco; clean_signoff |
-| top static IR drop | 2.6% | 1.86% VDD, 1.64% VSS | top_eco |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 16,432 standard cells, 7.93% SLVT | top_eco |
+| top sign-off | SIGNOFF PASS | **FAIL** on run clean_grt: slew on 3 to 4 clock pins a corner (up to 344 ps against 320 ps, one stock-tree branch), levels (the tile's own report fails), and clocks only through a pending row that no longer fails; 27 checks pass, drc, equivalence, gate-level runs (24 of 24), slack (36 of 36), power and IR among them. FAIL on run top_fix on one signal slew pin and the clk port-register skew, both fixed on clean_grt. SIGNOFF PASS on run top_eco | clean_grt, runs/signoff_trieste_eq_grt.txt; top_fix; top_eco |
+| top setup and hold, 5% OCV | no violation | met in every mode and corner in sign-off (slack 36 of 36; setup +65.7 ps, hold +9.1 ps); flow's extracted reading +69.0 ps setup, +9.1 ps hold | clean_grt |
+| top layout time | within a session | 2 h 56 min from synthesis to extracted timing (first detailed route 63 min, ECO session 88 min, 14 threads, beside two trials); the whole `make signoff` about 4 h 40 min | clean_grt |
+| top hold buffers | well under one per top register | 1,850 after the tree (0.96 per register), 1,951 after global route, 2,016 routed | clean_grt |
+| top clock tree | balanced to the tiles | clk driver means 588 to 656 ps on global routes against 600.4 ps; routed spread 143 ps at SS and 172 ps at FF against 100 and 70 ps, insertion 617 and 477 ps against 600 and 420 ps (own checks) | clean_grt |
+| top outline goal | at most 111,870 um2 | 111,870 um2 (sign-off goals pass) | clean_grt |
+| top DRC, LVS, routing | no error | pass (drc 40 minutes beside a trial) | clean_grt |
+| top static IR drop | 2.6% | pass in sign-off; top and tile sum 1.967% against 3% (own check) | clean_grt |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,312 standard cells routed, 8.94% SLVT | clean_grt |
 | top scan chains | every chain shifts | 21 of 21 | clean_signoff, top_fix |
 | flat timing, both levels routed | no violation | FF func hold -4.7 ps out of tile 2 (top_fix), -9.9 ps into tile 6 (clean_signoff); the other three pass on both; all four passed on top_eco | top_fix; clean_signoff |
 
@@ -73,7 +72,7 @@ Closed:
 - the RTL of both levels at `TAPS` = 3, frozen at commit cf3d14e, bit-exact against the model in
   every bench run;
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on a clean clone of
-  commit 5242057 in about 19 minutes, beside a layout run;
+  commit f075acc in about 11 minutes (and of 5242057 in about 19, beside a layout run);
 - the tile's clock spread: 72.8 / 46.2 ps routed at SS / FF against 80 / 55 ps, with every
   own check of the tile passing (run clean_grt);
 - the top's port-register skew and its long signal wire (run top_fix's two sign-off misses),
