@@ -3,8 +3,10 @@ Run clean_grt: make signoff from a clean checkout with the tree balanced on glob
 
 ``make signoff`` ran in a fresh clone of commit 5242057 with ``build/`` a link
 to an empty folder, on 14 layout threads and 4 sign-off jobs, from 19:18 of
-one session. CI and two trials ran beside it for part of the time, so its
-stage times are longer than on an idle machine. The console log is in
+one session to 23:53 (4 h 35 min), ending in ``signoff: 7 passed, 4
+failed`` (tile_signoff, top_signoff, own_checks_top, flat_timing). CI and
+two trials ran beside it for part of the time, so its stage times are
+longer than on an idle machine. The console log is in
 ``runs/clean_grt_log.txt``; the verdicts are in ``runs/signoff_eq_tile_grt.txt``
 and ``runs/signoff_trieste_eq_grt.txt``.
 
@@ -138,4 +140,18 @@ Own checks and simulations of the top in the same run:
   against 600 and 420 ps;
 - ``make scan-sim-top``: 21 of 21 chains shift;
 - hold buffers (``scripts/hold_buffers.tcl``): 1,850 after the tree, 1,951
-  after global route, 2,016 routed.
+  after global route, 2,016 routed;
+- ``make flat-timing``: SS func fails at -90.4 ps of setup, SS shift, FF
+  func (hold +3 ps, against -4.7 ps on run top_fix) and FF shift pass.
+
+The flat setup miss runs from ``scan_in[12]`` into a scan input of
+``g_tile[6]`` (``g_tap[0].u_tap/product_qi_q[12]`` SI), and 398.9 ps of it
+lie between ``place4966`` (``BUFx3``, at the top) and the output of the
+tile's first cell on the path (``hold3333``, ``BUFx2``): the top's wire to
+the tile pin arrives with a slow edge. The tile's views set no slew limit
+on their inputs, so neither the flow's repairs nor the ECO's split hold the
+top's nets into tile pins to the 320 ps of the standard cells, and the
+tile's Liberty arc, read at that edge, gave sign-off a passing path. Not
+fixed: the flow should hold the nets into tile pins to the standard cells'
+limit (a maximum transition on the tiles' input pins in the flow's
+constraints, and tile pins no longer left out of the ECO's split).

@@ -4,7 +4,7 @@
 # The tree is balanced after it is built (post_cts.tcl) on placement
 # estimates, which read the top's branches apart from extraction by -29 to
 # +25 ps, the same for every leaf behind one clock gate: on run top_fix the
-# registers lay within 490 to 549 ps at the tree and 466 to 568 ps
+# registers lay within 493 to 546 ps at the tree and 466 to 568 ps
 # extracted, and the in_data registers, on a leaf delayed to the target,
 # stood 52.4 ps above the registers' mean against sign-off's 50 ps. The same
 # database read with global-route estimates came out later than extraction

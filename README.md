@@ -61,8 +61,8 @@ runs/runs.csv gives each run's commit.
 | top DRC, LVS, routing | no error | pass (drc 40 minutes beside a trial) | clean_grt |
 | top static IR drop | 2.6% | pass in sign-off; top and tile sum 1.967% against 3% (own check) | clean_grt |
 | top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,312 standard cells routed, 8.94% SLVT | clean_grt |
-| top scan chains | every chain shifts | 21 of 21 | clean_signoff, top_fix |
-| flat timing, both levels routed | no violation | FF func hold -4.7 ps out of tile 2 (top_fix), -9.9 ps into tile 6 (clean_signoff); the other three pass on both; all four passed on top_eco | top_fix; clean_signoff |
+| top scan chains | every chain shifts | 21 of 21 | clean_grt |
+| flat timing, both levels routed | no violation | SS func setup **-90.4 ps** from scan_in[12] into a scan input of tile 6 (a slow edge into the tile pin, which no limit holds); FF func hold +3 ps (-4.7 ps on top_fix); SS shift and FF shift pass | clean_grt |
 
 ## Status
 
@@ -92,7 +92,11 @@ Open:
   have not yet been through a whole run;
 - the records of both levels in runs/signoff.csv, renewed with `--record` on the first run of
   the current flow that passes;
-- the top's own clock checks, flat timing, the hold buffers (1,850 after the tree, 2,016
+- slews into the tiles' pins: the tiles' views set no limit there, so the flow leaves the top's
+  nets into tile pins unrepaired; flat timing of run clean_grt misses SS func setup by 90.4 ps
+  on such a path into tile 6 while sign-off, through the tile's Liberty, passes it
+  (runs/clean_grt.rst);
+- the top's own clock checks, the hold buffers (1,850 after the tree, 2,016
   routed on run clean_grt, about one per top register) and the ECO's reroute, which still walks
   the whole die (88 minutes on run clean_grt): figures in runs/clean_grt.rst;
 - release 1.0 is not tagged: it waits for a clean `make signoff` that passes at both levels.
