@@ -350,6 +350,24 @@ and the resizer left such drivers as they were. After the tree, every signal
 driver over 200 ps at placement gets a ``BUFx4f`` halfway to the loads in the
 far half of its net.
 
+Tile input pins
+---------------
+
+The tile's Liberty gives each input a scalar setup and hold value, read at
+one edge, and the top's own wires to the tile pins decide the edge that
+arrives. Run clean_grt's views were read at an ideal edge and carried no pin
+limit, so nothing held the top's nets into the tiles: its routed top brought
+edges of 300 to 1,076 ps to about 580 of the 1,736 tile input pins, and flat
+timing missed setup by 90.4 ps into a tile's scan input that the views had
+passed. Each data input of the tile (all but ``clk``) now carries the
+standard cells' limit of 320 ps as ``max_transition`` in all three views,
+so that the top's repairs and its ECO hold the nets into the tiles to it
+and sign-off checks it. The slow and typical views, which hold the setup
+checks, are read at that 320 ps edge, the latest that the top may bring;
+the fast view, which holds the hold checks, at an ideal edge, the earliest
+(``flow/eq_tile/views.tcl``). At 320 ps the slow view's setup values are
+30 to 60 ps larger than at an ideal edge, 58 ps on average over the 430 arcs.
+
 Power grid
 ----------
 

@@ -77,7 +77,7 @@ proc eco_upsize_slow_buffers { limit } {
   utl::info FLW 958 "ECO: $sized slow buffers upsized."
 }
 
-# A standard cell's input over the slew limit at the far end of a long wire is not
+# A standard cell's or a tile's input over the slew limit at the far end of a long wire is not
 # mended by a stronger driver, since the wire's resistance sets the slew
 # there: on run top_fix u_sequencer/_2089_/C read 327 ps against 320 ps at
 # the end of a 130 um wire whose BUFx3 driver had 134 ps at its output. Each
@@ -105,10 +105,10 @@ proc eco_split_slow_wires { limit cell } {
     }
     set worst 0.0
     foreach pin $loads {
-      # The tile's and the SRAMs' views set no slew limit on their inputs;
-      # the limit is the standard cells' own.
+      # The SRAMs' views set no slew limit on their inputs. The tile's views
+      # give its data inputs the standard cells' limit, so tile pins count.
       set master [get_property [get_cells -of_objects $pin] ref_name]
-      if { $master eq "eq_tile" || [string match fakeram* $master] } {
+      if { [string match fakeram* $master] } {
         continue
       }
       set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
