@@ -53,3 +53,5 @@ clean_grt,eq_tile,final,0.0217,0.00,0.0124,0,0,3507.5,26337,0.19,5242057,make si
 clean_grt,trieste_eq,final,0.0690,,0.0091,0,0,,14312,,5242057,make signoff in a clean clone; top 2 h 56 min (first DRT 63 min + ECO session 88 min on 14 threads beside trials); tree balanced again on global routes (217 buffers); 82 hold buffers at global route; sign-off: port skew and signal slew fixed; electrical fails on 3 to 4 clock pins of one stock-tree branch (344 ps)
 tile_eco,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,,0.19,c8a437e,clean_grt's tile from its global route with the tile ECO (6 threads); ECO split 2 nets and 4 repair buffers, 7 cells; sign-off 27 passed, only record fails (15.394 mW)
 top_far_split,trieste_eq,5_1_grt,0.0353,0.00,0.0147,0,,,,,3ed7bd5,clean_grt's tile and placement; far clock loads split at the tree stage (8 nets); no clock pin over 200 ps on global routes (worst 167 ps; clean_grt 21 pins, worst 407 ps); 577 hold buffers at global route; not routed
+top_pin_grt,trieste_eq,5_1_grt,0.0040,0.00,0.0149,0,,,22002,,444224a,clean_grt's floorplan and tile with the tile views of 444224a (320 ps max_transition on tile data inputs; setup views at a 320 ps edge); 8 threads; no slew violation at global route; not routed
+clean_pin,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,26344,0.19,e34c20b,make signoff in a clean clone; tile-views 67 min beside CI; repeats trial tile_eco (7 ECO cells); own checks 23 of 23 (clock spread 71.4 ps SS / 45.2 ps FF); SIGNOFF PASS (28 checks)

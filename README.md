@@ -36,7 +36,7 @@ runs/runs.csv gives each run's commit.
 | target | limit | measured | run |
 |---|---|---|---|
 | tile setup and hold, SS and FF, func and shift, 5% OCV | no violation | +21.7 ps setup, +12.4 ps hold (sign-off) | clean_grt |
-| tile sign-off | SIGNOFF PASS | **FAIL** on run clean_grt: slew on 31 pins of one 120-load net (up to 353 ps against 320 ps) and the record (power 15.393 mW against 15.075 mW); trial tile_eco with the tile ECO passes every check but the record. SIGNOFF PASS on run clean_signoff (28 checks) | clean_grt, runs/signoff_eq_tile_grt.txt; tile_eco, runs/signoff_eq_tile_eco.txt; clean_signoff, runs/signoff_eq_tile.txt |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** on run clean_pin (`make signoff` from a clean clone of commit e34c20b; 28 checks, runs/signoff_eq_tile_pin.txt, runs/clean_pin.rst). Earlier: **FAIL** on run clean_grt: slew on 31 pins of one 120-load net (up to 353 ps against 320 ps) and the record (power 15.393 mW against 15.075 mW); trial tile_eco with the tile ECO passes every check but the record. SIGNOFF PASS on run clean_signoff (28 checks) | clean_grt, runs/signoff_eq_tile_grt.txt; tile_eco, runs/signoff_eq_tile_eco.txt; clean_signoff, runs/signoff_eq_tile.txt |
 | tile static IR drop, DRC, LVS, routing, grid | 0.4%; no error | pass | clean_grt |
 | tile power at the bench's workload | -- | 15.4 mW | clean_grt |
 | tile cells | about 24,000 planned, 48,000 limit | 24,696 placed, 26,337 routed | clean_grt |
@@ -84,7 +84,9 @@ Closed:
   top_eco, and the notes give that run's figures; neither was repeated on a later run.
 
 Open:
-- sign-off at both levels from one clean `make signoff`. On run clean_grt (commit 5242057) the
+- sign-off at both levels from one clean `make signoff`. Run clean_pin (a clean clone of commit
+  e34c20b, started at 00:50 of its session) has signed off the tile (SIGNOFF PASS, own checks 23
+  of 23); its top was still being built when this was written (runs/clean_pin.rst). On run clean_grt (commit 5242057) the
   tile fails on the slew of one 120-load net and on its record, and the top on the slew of 3
   to 4 clock pins of one stock-tree branch (signoff/pending, runs/clean_grt.rst). The tile ECO
   (commit c8a437e, trial tile_eco passes every check but the record) and the split of far
