@@ -10,59 +10,59 @@ radius-directed multimodulus error. The top holds three capture SRAMs, two
 coefficient SRAMs, the lane feeders, the sequencer and an AHB-Lite slave on its
 own clock.
 
-![routed top](runs/clean_grt_top_routed.png)
+![routed top](runs/clean_pin_top_routed.png)
 
-The routed top of run clean_grt (`make signoff` in a clean clone of commit 5242057),
+The routed top of run clean_pin (`make signoff` in a clean clone of commit e34c20b),
 431 x 259 um, with the notch empty and the eight hardened tiles on their grid. Its sign-off
-fails on the slew of 3 to 4 clock pins (below). The last top that signed off is run
-top_eco's (runs/top_eco_routed.png).
+fails one item: the port-register skew at SS, by 0.05 ps on 1 of 329 registers (below). The
+last top that signed off is run top_eco's (runs/top_eco_routed.png).
 
-![routed tile](runs/clean_tile_routed.png)
+![routed tile](runs/clean_pin_tile_routed.png)
 
-The routed tile of run clean_signoff (`make signoff` in a clean clone of commit 0180804),
-88.8 x 67.1 um, with M5 supply straps at a 1.35 um pitch.
+The routed tile of the same run, 88.8 x 67.1 um, with M5 supply straps at a 1.35 um pitch.
+It signs off (SIGNOFF PASS).
 
 ## Targets and results
 
-Run clean_grt is `make signoff` from a clean checkout of commit 5242057 with an empty build
-folder (runs/clean_grt.rst, console log in runs/clean_grt_log.txt). Neither level signs off
-on it: the tile misses the slew limit on 31 pins of one net and its record, and the top
-misses the slew limit on 3 to 4 clock pins. The commits after it fix both in the flow (tile
-ECO, c8a437e; far clock loads split at the tree stage, 3ed7bd5), shown on trials that were
-not taken through a whole run. The last tile that signed off is run clean_signoff's (commit
-0180804), the last top run top_eco's (flow at commit 919cf2b). Each row names its run;
-runs/runs.csv gives each run's commit.
+Run clean_pin is `make signoff` from a clean checkout of commit e34c20b with an empty build
+folder, 4 h 35 min on 14 layout threads (runs/clean_pin.rst, console log in
+runs/clean_pin_log.txt, verdicts in runs/signoff_eq_tile_pin.txt and
+runs/signoff_trieste_eq_pin.txt). The tile signs off on it. The top passes 29 sign-off checks
+and fails `clocks` on one item, the port-register skew in func mode at SS (50.05 ps against
+50 ps, one `in_data` register); its own clock budgets fail too. Flat timing of both levels
+passes at both corners. Each row names its run; runs/runs.csv gives each run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile setup and hold, SS and FF, func and shift, 5% OCV | no violation | +21.7 ps setup, +12.4 ps hold (sign-off) | clean_grt |
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** on run clean_pin (`make signoff` from a clean clone of commit e34c20b; 28 checks, runs/signoff_eq_tile_pin.txt, runs/clean_pin.rst). Earlier: **FAIL** on run clean_grt: slew on 31 pins of one 120-load net (up to 353 ps against 320 ps) and the record (power 15.393 mW against 15.075 mW); trial tile_eco with the tile ECO passes every check but the record. SIGNOFF PASS on run clean_signoff (28 checks) | clean_grt, runs/signoff_eq_tile_grt.txt; tile_eco, runs/signoff_eq_tile_eco.txt; clean_signoff, runs/signoff_eq_tile.txt |
-| tile static IR drop, DRC, LVS, routing, grid | 0.4%; no error | pass | clean_grt |
-| tile power at the bench's workload | -- | 15.4 mW | clean_grt |
-| tile cells | about 24,000 planned, 48,000 limit | 24,696 placed, 26,337 routed | clean_grt |
-| tile starting utilization | 58% | 58.6% in an 86.6 x 64.8 um core | clean_grt |
-| tile outline goal | at most 5,960 um2 | 5,959.1 um2 | clean_grt |
-| SLVT share, tile | at most 28% | 0.0% placed, 0.19% routed | clean_grt |
-| scripted register displacement | at most 1 um | 0.000 um after placement, tree and routing | clean_grt |
-| tile clock insertion, SS / FF | 300 / 200 ps (plan) | 288.7 / 173.9 ps routed | clean_grt |
-| tile clock spread, SS / FF | 80 / 55 ps (plan) | 72.8 / 46.2 ps routed (87.8 / 56.9 ps before the balance, run clean_signoff) | clean_grt |
-| tile scan chains | every chain shifts | 2 of 2 (1,081 and 1,080 flops) | clean_grt |
-| control outputs after reset | never unknown | pass | clean_grt, four-state simulation |
+| tile setup and hold, SS and FF, func and shift, 5% OCV | no violation | +23.1 ps setup, +11.7 ps hold (sign-off) | clean_pin |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks; electrical 13 of 13, record 16 of 16) | clean_pin, runs/signoff_eq_tile_pin.txt |
+| tile static IR drop, DRC, LVS, routing, grid | 0.4%; no error | pass | clean_pin |
+| tile power at the bench's workload | -- | 15.39 mW | clean_pin |
+| tile cells | about 24,000 planned, 48,000 limit | 24,696 placed, 26,344 routed | clean_pin |
+| tile starting utilization | 58% | 58.6% in an 86.6 x 64.8 um core | clean_pin |
+| tile outline goal | at most 5,960 um2 | 5,959.1 um2 | clean_pin |
+| SLVT share, tile | at most 28% | 0.0% placed, 0.19% routed | clean_pin |
+| scripted register displacement | at most 1 um | 0.000 um after placement, tree and routing | clean_pin |
+| tile clock insertion, SS / FF | 300 / 200 ps (plan) | 288.4 / 173.7 ps routed | clean_pin |
+| tile clock spread, SS / FF | 80 / 55 ps (plan) | 71.4 / 45.2 ps routed | clean_pin |
+| tile scan chains | every chain shifts | 2 of 2 (1,081 and 1,080 flops) | clean_pin |
+| control outputs after reset | never unknown | pass | clean_pin, four-state simulation |
 | throughput | 8,000 symbols per 1,000 cycles | 8,000 | bench run workload |
 | RTL against the model | bit-exact | all 12 bench runs pass | sign-off bench |
 | coverage | 90% lines and branches | passes | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors fail the enable checks outside the sign-off (tb/macro_checks.sh) | sign-off mutants |
-| top sign-off | SIGNOFF PASS | **FAIL** on run clean_grt: slew on 3 to 4 clock pins a corner (up to 344 ps against 320 ps, one stock-tree branch), levels (the tile's own report fails), and clocks only through a pending row that no longer fails; 27 checks pass, drc, equivalence, gate-level runs (24 of 24), slack (36 of 36), power and IR among them. FAIL on run top_fix on one signal slew pin and the clk port-register skew, both fixed on clean_grt. SIGNOFF PASS on run top_eco | clean_grt, runs/signoff_trieste_eq_grt.txt; top_fix; top_eco |
-| top setup and hold, 5% OCV | no violation | met in every mode and corner in sign-off (slack 36 of 36; setup +65.7 ps, hold +9.1 ps); flow's extracted reading +69.0 ps setup, +9.1 ps hold | clean_grt |
-| top layout time | within a session | 2 h 56 min from synthesis to extracted timing (first detailed route 63 min, ECO session 88 min, 14 threads, beside two trials); the whole `make signoff` about 4 h 40 min | clean_grt |
-| top hold buffers | well under one per top register | 1,850 after the tree (0.96 per register), 1,951 after global route, 2,016 routed | clean_grt |
-| top clock tree | balanced to the tiles | clk driver means 588 to 656 ps on global routes against 600.4 ps; routed spread 143 ps at SS and 172 ps at FF against 100 and 70 ps, insertion 617 and 477 ps against 600 and 420 ps (own checks) | clean_grt |
-| top outline goal | at most 111,870 um2 | 111,870 um2 (sign-off goals pass) | clean_grt |
-| top DRC, LVS, routing | no error | pass (drc 40 minutes beside a trial) | clean_grt |
-| top static IR drop | 2.6% | pass in sign-off; top and tile sum 1.967% against 3% (own check) | clean_grt |
-| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,312 standard cells routed, 8.94% SLVT | clean_grt |
-| top scan chains | every chain shifts | 21 of 21 | clean_grt |
-| flat timing, both levels routed | no violation | SS func setup **-90.4 ps** from scan_in[12] into a scan input of tile 6 (a slow edge into the tile pin, which no limit holds); FF func hold +3 ps (-4.7 ps on top_fix); SS shift and FF shift pass | clean_grt |
+| top sign-off | SIGNOFF PASS | **FAIL** on one item of `clocks`: port-register skew, func, SS, 50.05 ps against 50 ps (`u_input/sample_data[55]` at 482.1 ps against a mean of 532.2 ps; 1 of 329 registers), listed in signoff/pending; 29 checks pass, drc, lvs, equivalence, gate-level runs (24 of 24), slack (36 of 36), electrical, power, IR, levels and goals among them. SIGNOFF PASS on run top_eco | clean_pin, runs/signoff_trieste_eq_pin.txt; top_eco |
+| top setup and hold, 5% OCV | no violation | met in every mode and corner in sign-off (slack 36 of 36; setup +66.0 ps, hold +9.0 ps); flow's extracted reading +35.9 ps setup, +9.0 ps hold | clean_pin |
+| top layout time | within a session | 2 h 23 min from synthesis to extracted timing (first detailed route 55 min, ECO reroute 57 min, 14 threads); the whole `make signoff` 4 h 35 min | clean_pin |
+| top hold buffers | well under one per top register | 1,537 after the tree (0.83 per register), 1,863 after global route, 1,873 routed, 1,116 of them on `in_data` inputs | clean_pin |
+| top clock tree | balanced to the tiles | clk driver means 534 to 560 ps at the tree against 549.2 ps; routed spread 155 ps at SS and 181 ps at FF against 100 and 70 ps, insertion 605 and 469 ps against 600 and 420 ps (own checks; what the spread holds: runs/clean_pin.rst) | clean_pin |
+| top outline goal | at most 111,870 um2 | 111,870 um2 (sign-off goals pass) | clean_pin |
+| top DRC, LVS, routing | no error | pass | clean_pin |
+| top static IR drop | 2.6% | pass in sign-off; top and tile sum 1.970% against 3% (own check) | clean_pin |
+| top cells and SLVT share | 24,000 limit, at most 28% SLVT | 14,139 standard cells routed, 9.21% SLVT | clean_pin |
+| top scan chains | every chain shifts | 21 of 21 | clean_pin |
+| flat timing, both levels routed | no violation | pass at SS and FF, func and shift: SS func setup +58 ps (-90.4 ps on run clean_grt, before the tile-pin limit), FF func hold +9 ps | clean_pin, runs/flat_timing_pin.txt |
+| hand-off views and the top's Liberty check | every view; within the check's limits | `make views` builds both levels' views; `make check-top-liberty` passes at SS and FF (inputs within 0.00 ps, clock-to-output setup within 15.7 ps, hold within 41.4 ps) | clean_pin, runs/top_liberty_check_pin.txt |
 
 ## Status
 
@@ -72,35 +72,30 @@ Closed:
 - the RTL of both levels at `TAPS` = 3, frozen at commit cf3d14e, bit-exact against the model in
   every bench run;
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on a clean clone of
-  commit f075acc in about 11 minutes (and of 5242057 in about 19, beside a layout run);
-- the tile's clock spread: 72.8 / 46.2 ps routed at SS / FF against 80 / 55 ps, with every
-  own check of the tile passing (run clean_grt);
-- the top's port-register skew and its long signal wire (run top_fix's two sign-off misses),
-  and the SRAM clock that arrived 200 ps early: all pass on run clean_grt;
+  commit e34c20b in about 15 minutes beside a layout run (and of f075acc in about 11 minutes);
+- the tile: SIGNOFF PASS from a clean `make signoff` (run clean_pin), with every own check,
+  scan shift and the four-state simulation passing, and its record renewed;
+- slews into the tiles' pins: the tile's views carry the standard cells' 320 ps limit on each
+  data input and read their setup arcs at that edge (doc/plan.rst, Tile input pins); flat
+  timing of both levels now passes (run clean_grt had missed SS setup by 90.4 ps);
+- the top's clock-pin slew of run clean_grt (far clock loads split at the tree stage) and the
+  top's record, renewed from run clean_pin's build with `--record`;
 - the three surviving mutants of the sign-off's draw fail the enable checks that run outside
   the sign-off (tb/macro_checks.sh, tb/README.rst);
 - the hand-off views (`make views`) and the integration notes (doc/integration.rst); the views
-  and the top's Liberty check (runs/top_liberty_check.txt) were run on the routed top of run
-  top_eco, and the notes give that run's figures; neither was repeated on a later run.
+  and the top's Liberty check were run on the routed top of run clean_pin
+  (runs/top_liberty_check_pin.txt); the notes give run top_eco's figures.
 
 Open:
-- sign-off at both levels from one clean `make signoff`. Run clean_pin (a clean clone of commit
-  e34c20b, started at 00:50 of its session) has signed off the tile (SIGNOFF PASS, own checks 23
-  of 23); its top was still being built when this was written (runs/clean_pin.rst). On run clean_grt (commit 5242057) the
-  tile fails on the slew of one 120-load net and on its record, and the top on the slew of 3
-  to 4 clock pins of one stock-tree branch (signoff/pending, runs/clean_grt.rst). The tile ECO
-  (commit c8a437e, trial tile_eco passes every check but the record) and the split of far
-  clock loads (commit 3ed7bd5, trial top_far_split: no clock pin over 200 ps on global routes)
-  have not yet been through a whole run;
-- the records of both levels in runs/signoff.csv, renewed with `--record` on the first run of
-  the current flow that passes;
-- slews into the tiles' pins: the tiles' views set no limit there, so the flow leaves the top's
-  nets into tile pins unrepaired; flat timing of run clean_grt misses SS func setup by 90.4 ps
-  on such a path into tile 6 while sign-off, through the tile's Liberty, passes it
-  (runs/clean_grt.rst);
-- the top's own clock checks, the hold buffers (1,850 after the tree, 2,016
-  routed on run clean_grt, about one per top register) and the ECO's reroute, which still walks
-  the whole die (88 minutes on run clean_grt): figures in runs/clean_grt.rst;
+- the top's sign-off: one item, the port-register skew at SS (50.05 ps against 50 ps) on run
+  clean_pin, in signoff/pending. Nothing after routing checks port-register skew on extracted
+  parasitics; the route-session ECO should, before its hold repair (runs/clean_pin.rst);
+- the top's own clock budgets (spread 155 / 181 ps against 100 / 70 ps, insertion 605 / 469
+  ps against 600 / 420 ps): listed misses, with what the figures hold in runs/clean_pin.rst;
+- the hold buffers, 1,873 routed (about one per top register), 1,116 of them on the `in_data`
+  inputs, whose minimum budget counts from the registers' mean arrival;
+- the top's own Liberty reads its input arcs at an ideal edge and sets no input limit;
+- the integration notes still give run top_eco's figures;
 - release 1.0 is not tagged: it waits for a clean `make signoff` that passes at both levels.
 
 ## Layout of the repository
