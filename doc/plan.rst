@@ -285,7 +285,12 @@ top     hclk    slow / fast     200 / 140    40 / 30
   budgets count from the mean arrival of these registers.
 
 The own checks (``make own-checks-tile``, ``make own-checks-top``) fail a
-stage above these figures.
+stage above these figures. They read the spread from ``report_clock_latency``,
+which sets the earliest pin of the early analysis against the latest pin of
+the late one, so the figure holds the constraints' 5% derates on both sides
+as well: on run clean_pin about 65 ps of the top's 155 ps at the slow
+corner, where the top's registers spread 90 ps within the late analysis
+alone (``runs/clean_pin.rst``).
 
 Wire estimates and repair margins
 ---------------------------------

@@ -24,6 +24,11 @@ What the run carries over run clean_grt (runs/clean_grt.rst):
 - the tile's record renewed from trial tile_eco, and a pending list that
   holds only the top's record (commit e34c20b).
 
+The views script checks that it limits exactly the tile's data inputs
+(``FLW-0988``); its first version, which also limited the Liberty's ``VDD``
+and ``VSS`` pins, failed that check (218 limited pins against 216 data
+inputs) before it was committed.
+
 Trial top_pin_grt, before the run
 ---------------------------------
 
