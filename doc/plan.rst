@@ -423,6 +423,26 @@ locked, the changed nets go through the global router incrementally, and
 the detailed router runs again. Otherwise the database passes through
 unchanged.
 
+The top's ECO first reads each clock leaf's registers on the extraction
+(``flow/trieste_eq/eco_route.tcl``). Sign-off holds every register on a port
+path within 5% of the period of its clock's mean arrival at the registers,
+at every corner, the arrival being midway between the early and late
+analysis. On run clean_pin the four registers of one leaf
+(``clkbuf_leaf_13_clk``, a BUFx24 with ``u_input/sample_data[51]``, ``[55]``,
+``[56]`` and ``[60]``) came out of the detailed route 50.1 ps before the mean
+at SS, 0.05 ps over the limit, after the tree's balance at global route had
+left every leaf within its tolerance. A leaf whose registers stand more than
+80% of the limit (40 ps for clk) before the mean at a corner gets a BUFx4 at
+its input, as the tree's balance delays a leaf, and is read again, up to
+three times, ahead of the ECO's hold repair, which then sees the later clock.
+It counts every leaf, not only those of port registers; a leaf as far after
+the mean is reported (``FLW-0991``) and left, since a leaf can be delayed in
+place but not made earlier without rebuilding its branch. Read on run
+clean_pin's routed top with placement estimates for the new nets, the step
+put one buffer at ``clkbuf_leaf_13_clk`` and moved its registers from -50.1
+to -23.6 ps at SS, and reported ``clkbuf_leaf_20_clk`` (two sequencer
+registers that are on no port path) at +44.9 ps at the fast corner.
+
 After the flow's final report, a stage of its own
 (``flow/trieste_eq/final_timing.tcl``) reads the flow's SPEF at each corner,
 since the final report reads it once, and reports the worst paths; a miss is

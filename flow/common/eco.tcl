@@ -15,7 +15,11 @@
 # and upsizing the buffers that the repair leaves over it), setup to 5 ps
 # and hold to the level's margin, legalizes the new and resized cells with
 # every other cell locked, reroutes the changed nets in the global router
-# and calls the detailed router again.
+# and calls the detailed router again. A level may pass its own step
+# (a command prefix called with "check", which returns 1 where the step has
+# something to repair, and with "repair" once the incremental global route
+# has started); it runs ahead of the repairs above, and its new and resized
+# cells are legalized and routed with theirs.
 
 proc eco_extract { spef } {
   define_process_corner -ext_model_index 0 X
@@ -157,12 +161,16 @@ proc eco_state { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc eco_run { hold_margin } {
+proc eco_run { hold_margin { level_step {} } } {
   eco_report "Routed, before the ECO"
   report_checks -path_delay min -group_path_count 5 -format end
   report_check_types -max_slew -max_capacitance -violators
 
-  if { ![eco_misses] } {
+  set needed [eco_misses]
+  if { $level_step ne "" && [{*}$level_step check] } {
+    set needed 1
+  }
+  if { !$needed } {
     utl::info FLW 967 "ECO: the routed database meets every limit, nothing to repair."
   } else {
     # The routed database before the ECO is kept, so that a failed ECO does
@@ -176,6 +184,9 @@ proc eco_run { hold_margin } {
 
     # REPAIR
     global_route -start_incremental
+    if { $level_step ne "" } {
+      {*}$level_step repair
+    }
     repair_design -slew_margin 5 -verbose
     eco_split_slow_wires 304 BUFx6f_ASAP7_75t_L
     eco_upsize_slow_buffers 304
