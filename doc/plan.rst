@@ -285,7 +285,11 @@ top     hclk    slow / fast     200 / 140    40 / 30
   budgets count from the mean arrival of these registers.
 
 The own checks (``make own-checks-tile``, ``make own-checks-top``) fail a
-stage above these figures. They read the spread from ``report_clock_latency``,
+stage above these figures. They read each corner in an STA session of its
+own, as sign-off does. With both corners loaded in one session, the fast
+corner's figures of run clean_pin's routed top read 469 ps of insertion and
+181 ps of spread for clk, where the fast corner alone reads 418 and 121 ps,
+and earlier runs' fast figures carry that error. They read the spread from ``report_clock_latency``,
 which sets the earliest pin of the early analysis against the latest pin of
 the late one, so the figure holds the constraints' 5% derates on both sides
 as well: on run clean_pin about 65 ps of the top's 155 ps at the slow

@@ -34,20 +34,14 @@ proc measure {name args} {
 }
 
 proc read_libraries {corners} {
-  if {[llength $corners] > 1} {
-    define_corners {*}$corners
-  }
+  define_corners {*}$corners
   foreach corner $corners {
     set files [setting OWN_[string toupper $corner]_LIBS]
     if {![llength $files]} {
       error "no Liberty files for the $corner corner (OWN_[string toupper $corner]_LIBS)"
     }
     foreach file $files {
-      if {[llength $corners] > 1} {
-        read_liberty -corner $corner $file
-      } else {
-        read_liberty $file
-      }
+      read_liberty -corner $corner $file
     }
   }
   if {abs([sta::time_ui_sta 1] - 1e-12) > 1e-15} {
@@ -210,7 +204,8 @@ if {[info exists ::env(OWN_STAGE)]} {
   suppress_message STA 1212
   suppress_message STA 1111
   set status [catch {
-    read_libraries [expr {"clocks" in $tasks ? $corners : [lrange $corners 0 0]}]
+    set session_corners [setting OWN_CORNERS [lindex $corners 0]]
+    read_libraries $session_corners
     read_db $database
     set block [ord::get_db_block]
     set area [measure_cells $block $stage]
@@ -236,7 +231,7 @@ if {[info exists ::env(OWN_STAGE)]} {
         estimate_parasitics -placement
         measure parasitics "placement estimates"
       }
-      measure_clocks $stage $corners $::clocks
+      measure_clocks $stage $session_corners $::clocks
     }
   } message]
   if {$status} {
@@ -288,13 +283,18 @@ proc locked_cells {file} {
 
 # Returns a dict of the MEASURE lines of one database, with the key status
 # set to ok only when the session ended cleanly.
-proc run_stage {stage tasks} {
-  set log [file join $::log_dir $::level.$stage.log]
+proc run_stage {stage tasks {corner ""}} {
+  if {$corner eq ""} {
+    set corner [lindex $::corners 0]
+  }
+  set log [file join $::log_dir $::level.$stage.$corner.log]
   set command [list timeout [setting OWN_TIMEOUT 3600] openroad -no_init -no_splash -threads 4 -exit [file normalize [info script]]]
   set ::env(OWN_STAGE) $stage
   set ::env(OWN_TASKS) $tasks
+  set ::env(OWN_CORNERS) $corner
   set status [catch {exec {*}$command >& $log} message options]
   unset ::env(OWN_STAGE)
+  unset ::env(OWN_CORNERS)
   set found [dict create]
   if {[file readable $log]} {
     set handle [open $log]
@@ -402,6 +402,25 @@ foreach stage $stages {
   if {[dict get $found status] ne "ok"} {
     puts "$level.$stage: [dict get $found status]"
     verdict $level.session.$stage - "clean end" 0
+  }
+
+  # Each further corner's clocks are read in a session of their own. With
+  # both corners loaded, run clean_pin's routed top read the fast corner's
+  # clk insertion and spread as 469 and 181 ps, where the fast corner alone
+  # reads 418 and 121 ps.
+  if {"clocks" in $tasks} {
+    foreach corner [lrange $corners 1 end] {
+      set more [run_stage $stage clocks $corner]
+      if {[dict get $more status] ne "ok"} {
+        puts "$level.$stage.$corner: [dict get $more status]"
+        verdict $level.session.$stage.$corner - "clean end" 0
+      }
+      dict for {key value} $more {
+        if {[string match *.$corner.* $key]} {
+          dict set found $key $value
+        }
+      }
+    }
   }
 
   # CELL COUNT AND SLVT SHARE
