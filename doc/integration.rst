@@ -9,17 +9,19 @@ that notch. Samples enter on the west edge, and the clocks, resets,
 AHB-Lite and scan ports sit on the south edge.
 
 These notes give what the chip and the carrier-recovery block need from the
-layout. Measured figures come from the routed top of run top_eco (flow at
-commit 919cf2b) and from its sign-off, and from run tile_route_1p35 for the
-tile. The cycle behaviour of the ports is in the Trieste-EQ interface
-specification, and the reasoning behind the floorplan and the budgets is in
-the Trieste-EQ implementation plan.
+layout. Measured figures come from run clean_pin (``make signoff`` from a
+clean checkout of commit e34c20b), from its routed top and tile and from their
+sign-off. The tile of that run signs off, and the top misses one sign-off
+item, the port-register skew at SS (section Clocks). The cycle behaviour of
+the ports is in the Trieste-EQ interface specification, and the reasoning
+behind the floorplan and the budgets is in the Trieste-EQ implementation
+plan.
 
 Outline
 -------
 
 Coordinates are in um from the south-west corner of the die, as read from the
-routed database of run top_eco.
+routed database of run clean_pin.
 
 ==========================  ===============================================
 item                        value
@@ -85,7 +87,7 @@ Each pin is a rectangle 0.024 um wide and 0.288 um deep on the routing
 track nearest its place, on M4 along a vertical edge and on M5 along a
 horizontal one. Pins on the notch edges are drawn inside the top's area and
 touch the notch edge. The north and east edges carry no pin. Positions are
-pin centres along the edge, from the routed database of run top_eco.
+pin centres along the edge, from the routed database of run clean_pin.
 
 Budgets are the external delay given to the neighbour in the functional mode
 and in shift (the next section gives both sides of each).
@@ -257,7 +259,7 @@ included, with a ``BUFx4_ASAP7_75t_L`` and loads the outputs with 10 fF, so
 the chip's drivers should be no weaker than that buffer and its loads no
 larger than 10 fF.
 
-Slacks are the worst of each group in the sign-off of run top_eco (setup at
+Slacks are the worst of each group in the sign-off of run clean_pin (setup at
 SS, hold at FF, func mode unless shown).
 
 .. list-table::
@@ -274,47 +276,47 @@ SS, hold at FF, func mode unless shown).
      - 1.0 ns
      - 350 ps
      - 620 ps
-     - +211.8 ps (``in_data[88]``)
-     - +13.7 ps (``in_data[99]``)
+     - +273.1 ps (``in_data[15]``)
+     - +14.3 ps (``in_data[101]``)
    * - ``out_valid``, ``out_data``
      - 1.0 ns
      - 400 ps
      - 570 ps
-     - +256.0 ps (``out_data[94]``)
-     - +39.5 ps (``out_data[126]``)
+     - +262.4 ps (``out_data[57]``)
+     - +26.3 ps (``out_data[110]``)
    * - AHB-Lite inputs
      - 2.5 ns
      - 1,250 ps
      - 1,175 ps
-     - +830.8 ps (``hresetn``)
-     - +18.9 ps (``hresetn``)
+     - +821.9 ps (``hresetn``)
+     - +17.4 ps (``hwdata[18]``)
    * - AHB-Lite outputs, ``irq``
      - 2.5 ns
      - 1,250 ps
      - 1,175 ps
-     - +899.8 ps (``hresp``)
-     - +50.4 ps (``hrdata[18]``)
+     - +919.0 ps (``hresp``)
+     - +48.6 ps (``hrdata[19]``)
    * - ``rst_n``
      - 1.0 ns
      - none
      - 1,000 ps to the synchronizer, no hold check
-     - +293.2 ps
+     - +66.0 ps
      -
    * - all ports, shift
      - 10 ns
      - 3,000 ps
      - 6,970 ps (clk), 6,925 ps (hclk)
-     - +6,142.3 ps (``rst_n``)
-     - +13.7 ps (``in_data[99]``, ``rst_n``)
+     - +6,098.7 ps (``rst_n``)
+     - +14.3 ps (``in_data[101]``)
 
 For the carrier-recovery block this means 400 ps from the ``out_data`` pin to
 the setup of its capture register, with its clock at the top's mean register
 arrival. For setup, a capture clock earlier than that comes out of the
-400 ps and a later one adds to it. The top's side used 314 ps of its 570 ps
-at SS. The remaining 256 ps is the top's margin and is not part of the
+400 ps and a later one adds to it. The top's side used 308 ps of its 570 ps
+at SS. The remaining 262 ps is the top's margin and is not part of the
 neighbour's budget. On hold, the top keeps ``out_data`` stable until at
-least 8 ps (the hold uncertainty) after the mean arrival, and in run top_eco
-by 39.5 ps more at FF. Any hold time that the capture register needs beyond
+least 8 ps (the hold uncertainty) after the mean arrival, and in run clean_pin
+by 26.3 ps more at FF. Any hold time that the capture register needs beyond
 that must come from the wire and buffers on the carrier-recovery side.
 
 Inside the slice the tile's ports are split the same way (the Trieste-EQ
@@ -337,20 +339,20 @@ The two clocks are asynchronous and the chip need not relate their phases.
 The SDC sets no source latency and drives each clock pin with a
 ``BUFx4_ASAP7_75t_L``, like the other inputs, so time zero is the edge at
 that buffer's input and its delay is the clock's arrival at the pin. A short
-STA session on the routed database of run top_eco, with its SPEF read at
+STA session on the routed database of run clean_pin, with its SPEF read at
 each corner, gives:
 
 ==========  ==========================  ==================
 corner      ``clk`` pin, early / late   ``hclk`` pin, late
 ==========  ==========================  ==================
-SS          39.4 / 45.7 ps              7.6 ps
-TT          32.9 / 38.1 ps              5.7 ps
-FF          29.7 / 34.5 ps              4.6 ps
+SS          37.3 / 43.5 ps              6.7 ps
+TT          31.2 / 36.3 ps              5.1 ps
+FF          28.3 / 32.9 ps              4.1 ps
 ==========  ==========================  ==================
 
-The same session reproduces the sign-off's port slacks (for example +256.0 ps
-on ``out_data[94]`` at SS). The register clock latencies below are from the
-sign-off of run top_eco, taken midway between the early and the late arrival
+The same session reproduces the sign-off's port slacks (for example +262.4 ps
+on ``out_data[57]`` at SS). The register clock latencies below are from the
+sign-off of run clean_pin, taken midway between the early and the late arrival
 (5% OCV) with the extracted parasitics of each corner. They are the same in
 func and shift. The registers inside the tiles are left out, because the
 sign-off times the tiles by their Liberty views.
@@ -365,20 +367,20 @@ sign-off times the tiles by their Liberty views.
      - ``clk``, output registers (129), min / mean / max
      - ``hclk``, mean of 93 registers
    * - SS
-     - 480.2 ps
-     - 449.2 / 471.0 / 503.3 ps
-     - 457.4 / 472.1 / 489.8 ps
-     - 142.2 ps
+     - 532.2 ps
+     - 482.1 / 517.2 / 536.7 ps
+     - 494.0 / 514.5 / 542.6 ps
+     - 140.8 ps
    * - TT
-     - 376.0 ps
-     - 349.6 / 372.7 / 401.6 ps
-     - 352.3 / 370.1 / 394.3 ps
-     - 107.4 ps
+     - 415.3 ps
+     - 378.4 / 401.6 / 413.6 ps
+     - 385.6 / 402.6 / 424.4 ps
+     - 106.4 ps
    * - FF
-     - 315.6 ps
-     - 291.5 / 315.3 / 342.0 ps
-     - 290.9 / 311.0 / 339.7 ps
-     - 87.6 ps
+     - 347.2 ps
+     - 318.0 / 333.5 / 340.8 ps
+     - 320.4 / 337.5 / 360.1 ps
+     - 86.9 ps
 
 The chip's clock driver takes the place of the modelled buffer, so a slower
 edge at the ``clk`` pin moves all the latencies above.
@@ -386,18 +388,18 @@ edge at the ``clk`` pin moves all the latencies above.
 The first column is the arrival that the port budgets count from. The chip
 must clock the blocks on the far side of the sample and output ports at
 that latency, counted from the same edge, or carry the difference in its own
-budget. In run top_eco the
-registers behind the ports lie within 31.0 ps of the mean at SS (limit
-50 ps) on ``clk`` and within 8.3 ps on ``hclk`` (limit 125 ps). The worst
-register clock slew is 46.1 ps at TT (limit 60 ps).
+budget. In run clean_pin the registers behind the ports lie within 50.05 ps
+of the mean at SS on ``clk``, against a limit of 50 ps. The earliest of them,
+``u_input/sample_data[55]`` at 482.1 ps, is the one register over the limit,
+and the top's sign-off fails on it. On ``hclk`` they lie within 7.3 ps (limit
+125 ps). The worst register clock slew is 27.3 ps at TT (limit 60 ps).
 
 Note that the SDC names the register nearest the mean as the reference of
 each port delay, and that register differs by corner (at SS
-``g_feeder[2].u_feeder/window_valid``, at TT
-``u_output/g_slice[1].slice_q[0]``, at FF
-``g_feeder[0].u_feeder/window_y[4]``). A chip SDC that takes these
-constraints over must keep the reference or replace it by the latencies
-above.
+``g_feeder[1].u_feeder/window_x[12]``, at TT
+``u_sequencer/tile_r_mma2[3]``, at FF ``u_regs/apply[6]``). A chip SDC that
+takes these constraints over must keep the reference or replace it by the
+latencies above.
 
 Resets
 ------
@@ -460,7 +462,7 @@ inside the tiles. Scan flops have a QN output, so some chains invert. The
 ten synchronizer flops (two each for the reset, the request, the
 acknowledge, the compute reset state and the interrupt) are not scanned.
 
-The chains below were shifted through the routed netlist of run top_eco
+The chains below were shifted through the routed netlist of run clean_pin
 (21 of 21 pass).
 
 .. list-table::
@@ -475,8 +477,8 @@ The chains below were shifted through the routed netlist of run top_eco
    * - 0 to 15 (chain b of tile j is 2j+b)
      - ``scan_in[15:0]`` to ``scan_out[15:0]``
      - clk
-     - 1,080 (b = 0), 1,081 (b = 1)
-     - no (b = 0), yes (b = 1)
+     - 1,081 (b = 0), 1,080 (b = 1)
+     - yes (b = 0), no (b = 1)
    * - 16 to 19
      - ``scan_in[19:16]`` to ``scan_out[19:16]``
      - clk
@@ -502,7 +504,7 @@ The supply is 0.7 V on VDD and VSS. The top's rows have M1 and M2 rails, M5
 straps at a 5.4 um pitch run over the top's rows and the SRAMs, and the tiles
 bring their M5 straps. Over these lies a mesh on M8 (horizontal) and M9
 (vertical) that covers the die but the notch. Signals route on M2 to M7, so
-M8 and M9 carry the mesh alone. In the routed database of run top_eco:
+M8 and M9 carry the mesh alone. In the routed database of run clean_pin:
 
 =========================  ================================================
 item                       value
@@ -514,12 +516,12 @@ VDD centres                7.08 + 8n um (y on M8, x on M9)
 straps                     M8 32 VDD and 32 VSS (and four 0.4 um VSS
                            pieces along the north edge), M9 53 VDD and
                            54 VSS
-at the notch               straps stop 2.3 to 7.3 um short of its edges
+at the notch               straps stop 1.0 to 2.4 um short of its edges
 =========================  ================================================
 
-Note that the routed top has no VDD or VSS port. The chip reaches the mesh
-only on the M9 straps, so the supply pins of the top's abstract have to be
-those straps.
+The routed top's VDD and VSS ports are its M9 straps (53 and 54 pins), and
+the top's abstract carries them as its supply pins. The chip reaches the mesh
+only there.
 
 The mesh is fed at bump sites written by ``flow/trieste_eq/bumps.tcl``. They
 lie on a 25 um grid that starts over the capture SRAM column, and the rails
@@ -536,10 +538,10 @@ dropped                    i from 8 and j from 4, whose pad would reach
                            the notch
 count                      112 sites, 56 VDD and 56 VSS
 modelled pad               16 um, fed through the M9 straps under it
-sign-off source points     1,008 on VDD and 1,002 on VSS, 2 um apart
+sign-off source points     1,008 on VDD and 1,008 on VSS, 2 um apart
 =========================  ================================================
 
-The sign-off of run top_eco solved the grid with ideal supplies at those
+The sign-off of run clean_pin solved the grid with ideal supplies at those
 points, so its drop holds only if the chip's bumps land on these sites.
 
 .. list-table::
@@ -550,35 +552,35 @@ points, so its drop holds only if the chip's bumps land on these sites.
      - value
      - source
    * - power at TT on the bench's workload, clk 1 ns, hclk 2.5 ns
-     - 163.2 mW
-     - run top_eco, sign-off
+     - 164.3 mW
+     - run clean_pin, sign-off
    * - of which the eight tiles
-     - 122.3 mW (15.29 mW each)
-     - tile sign-off, run tile_route_1p35
+     - 123.2 mW (15.39 mW each)
+     - tile sign-off, run clean_pin
    * - of which the five SRAMs (estimate)
      - 30.1 mW
-     - run top_eco, sign-off
+     - run clean_pin, sign-off
    * - of which the top's cells
-     - 10.8 mW
-     - run top_eco, sign-off
+     - 11.0 mW
+     - run clean_pin, sign-off
    * - mean supply current
-     - 233 mA (163.2 mW at 0.7 V)
+     - 235 mA (164.3 mW at 0.7 V)
      - derived
    * - mean current of one site
-     - 4.2 mA (233 mA over the 56 sites of a rail)
+     - 4.2 mA (235 mA over the 56 sites of a rail)
      - derived
    * - largest current in one grid segment
-     - 2.38 mA on VDD, 1.53 mA on VSS
-     - run top_eco, sign-off
+     - 2.05 mA on VDD, 1.54 mA on VSS
+     - run clean_pin, sign-off
    * - static drop, top grid (limit 2.6%)
-     - 1.862% on VDD (13.0 mV), 1.639% on VSS (11.5 mV)
-     - run top_eco, sign-off
+     - 1.864% on VDD (13.0 mV), 1.645% on VSS (11.5 mV)
+     - run clean_pin, sign-off
    * - static drop, tile (limit 0.4%)
-     - 0.143%
-     - tile sign-off, run tile_route_1p35
+     - 0.106%
+     - tile sign-off, run clean_pin
    * - sum of both levels (limit 3%)
-     - 2.005%
-     - run top_eco, own checks
+     - 1.970%
+     - run clean_pin, own checks
 
 The worst drop lies at the coefficient SRAMs, at (197.1, 14.1) on VDD and
 (178.6, 13.7) on VSS. The current of each site, a peak current and any
@@ -589,7 +591,7 @@ cells, split in ``signoff/trieste_eq.limits.toml`` and
 ``signoff/eq_tile.limits.toml`` as 2.6% for the top grid and 0.4% for a
 tile. Whatever the chip loses ahead of the bump sites comes on top of that.
 No chip-level total is set in this project, so the share left to the chip
-cannot be given here. The measured sum leaves 0.995% of the slice's 3%
+cannot be given here. The measured sum leaves 1.030% of the slice's 3%
 unused, but the chip should plan with the limits, because the SRAM power
 under the measured drop is an estimate.
 
@@ -597,8 +599,8 @@ Hand-off
 --------
 
 ``make views`` writes the views of both levels into ``build/views/eq_tile/``
-and ``build/views/trieste_eq/``. The tile's views come from the layout of run
-tile_route_1p35 and the top's from run top_eco.
+and ``build/views/trieste_eq/``. The views of both levels come from the layouts
+of run clean_pin.
 
 .. list-table::
    :header-rows: 1
@@ -658,9 +660,11 @@ Some points about the views:
   as black boxes and checked by their LEF pins.
 
 The figures in these notes were read from the routed databases and the
-sign-off records, not from the files under ``build/views/``, which have not
-been checked against them. In particular, how the top's abstract draws the
-notch and its supply pins must be checked in the written LEF.
+sign-off records, not from the files under ``build/views/``. In run
+clean_pin, ``make views`` found the notch of the top's abstract free on every
+layer with the 129 output pins on its edges, and ``make check-top-liberty``
+found the top's slow and fast Liberty views within 15.7 ps (setup) and
+41.4 ps (hold) of flat timing at the ports.
 
 Estimates and open checks
 -------------------------
@@ -680,6 +684,7 @@ Other figures carry these limits:
 - DRC ran on 229 of the die's 1,144 windows. LVS traced the metal to the
   cells' pins, since the kit has no LVS deck, and did not look inside the
   tiles.
-- Flat timing of both routed levels passes FF func hold by only +0.2 ps, on a
-  path from ``g_tile[1]`` into ``u_sequencer/read_q[53]`` (run top_eco). The
-  sign-off, which times the tiles by their views, has +5.1 ps at FF.
+- Flat timing of both routed levels passes FF func hold by +9.0 ps in run
+  clean_pin, as the sign-off does with the tiles timed by their views. Its
+  worst hold path across a tile's boundary, from ``g_tile[1]`` into
+  ``u_sequencer/read_q[52]``, has +16.1 ps.
