@@ -9,19 +9,18 @@ that notch. Samples enter on the west edge, and the clocks, resets,
 AHB-Lite and scan ports sit on the south edge.
 
 These notes give what the chip and the carrier-recovery block need from the
-layout. Measured figures come from run clean_pin (``make signoff`` from a
-clean checkout of commit e34c20b), from its routed top and tile and from their
-sign-off. The tile of that run signs off, and the top misses one sign-off
-item, the port-register skew at SS (section Clocks). The cycle behaviour of
-the ports is in the Trieste-EQ interface specification, and the reasoning
-behind the floorplan and the budgets is in the Trieste-EQ implementation
-plan.
+layout. Measured figures come from run clean_skew (``make signoff`` from a
+clean checkout of commit 2396cc2), from its routed top and tile and from their
+sign-off. The tile and the top of that run both sign off. The cycle
+behaviour of the ports is in the Trieste-EQ interface specification, and the
+reasoning behind the floorplan and the budgets is in the Trieste-EQ
+implementation plan.
 
 Outline
 -------
 
 Coordinates are in um from the south-west corner of the die, as read from the
-routed database of run clean_pin.
+routed database of run clean_skew.
 
 ==========================  ===============================================
 item                        value
@@ -87,7 +86,7 @@ Each pin is a rectangle 0.024 um wide and 0.288 um deep on the routing
 track nearest its place, on M4 along a vertical edge and on M5 along a
 horizontal one. Pins on the notch edges are drawn inside the top's area and
 touch the notch edge. The north and east edges carry no pin. Positions are
-pin centres along the edge, from the routed database of run clean_pin.
+pin centres along the edge, from the routed database of run clean_skew.
 
 Budgets are the external delay given to the neighbour in the functional mode
 and in shift (the next section gives both sides of each).
@@ -259,7 +258,7 @@ included, with a ``BUFx4_ASAP7_75t_L`` and loads the outputs with 10 fF, so
 the chip's drivers should be no weaker than that buffer and its loads no
 larger than 10 fF.
 
-Slacks are the worst of each group in the sign-off of run clean_pin (setup at
+Slacks are the worst of each group in the sign-off of run clean_skew (setup at
 SS, hold at FF, func mode unless shown).
 
 .. list-table::
@@ -276,14 +275,14 @@ SS, hold at FF, func mode unless shown).
      - 1.0 ns
      - 350 ps
      - 620 ps
-     - +273.1 ps (``in_data[15]``)
-     - +14.3 ps (``in_data[101]``)
+     - +272.5 ps (``in_data[15]``)
+     - +14.6 ps (``in_data[101]``)
    * - ``out_valid``, ``out_data``
      - 1.0 ns
      - 400 ps
      - 570 ps
-     - +262.4 ps (``out_data[57]``)
-     - +26.3 ps (``out_data[110]``)
+     - +263.0 ps (``out_data[57]``)
+     - +26.0 ps (``out_data[110]``)
    * - AHB-Lite inputs
      - 2.5 ns
      - 1,250 ps
@@ -300,23 +299,23 @@ SS, hold at FF, func mode unless shown).
      - 1.0 ns
      - none
      - 1,000 ps to the synchronizer, no hold check
-     - +66.0 ps
+     - +65.4 ps
      -
    * - all ports, shift
      - 10 ns
      - 3,000 ps
      - 6,970 ps (clk), 6,925 ps (hclk)
-     - +6,098.7 ps (``rst_n``)
-     - +14.3 ps (``in_data[101]``)
+     - +6,098.1 ps (``rst_n``)
+     - +14.6 ps (``in_data[101]``)
 
 For the carrier-recovery block this means 400 ps from the ``out_data`` pin to
 the setup of its capture register, with its clock at the top's mean register
 arrival. For setup, a capture clock earlier than that comes out of the
-400 ps and a later one adds to it. The top's side used 308 ps of its 570 ps
-at SS. The remaining 262 ps is the top's margin and is not part of the
+400 ps and a later one adds to it. The top's side used 307 ps of its 570 ps
+at SS. The remaining 263 ps is the top's margin and is not part of the
 neighbour's budget. On hold, the top keeps ``out_data`` stable until at
-least 8 ps (the hold uncertainty) after the mean arrival, and in run clean_pin
-by 26.3 ps more at FF. Any hold time that the capture register needs beyond
+least 8 ps (the hold uncertainty) after the mean arrival, and in run clean_skew
+by 26.0 ps more at FF. Any hold time that the capture register needs beyond
 that must come from the wire and buffers on the carrier-recovery side.
 
 Inside the slice the tile's ports are split the same way (the Trieste-EQ
@@ -339,20 +338,20 @@ The two clocks are asynchronous and the chip need not relate their phases.
 The SDC sets no source latency and drives each clock pin with a
 ``BUFx4_ASAP7_75t_L``, like the other inputs, so time zero is the edge at
 that buffer's input and its delay is the clock's arrival at the pin. A short
-STA session on the routed database of run clean_pin, with its SPEF read at
+STA session on the routed database of run clean_skew, with its SPEF read at
 each corner, gives:
 
 ==========  ==========================  ==================
 corner      ``clk`` pin, early / late   ``hclk`` pin, late
 ==========  ==========================  ==================
-SS          37.3 / 43.5 ps              6.7 ps
+SS          37.4 / 43.5 ps              6.7 ps
 TT          31.2 / 36.3 ps              5.1 ps
 FF          28.3 / 32.9 ps              4.1 ps
 ==========  ==========================  ==================
 
-The same session reproduces the sign-off's port slacks (for example +262.4 ps
+The same session reproduces the sign-off's port slacks (for example +263.0 ps
 on ``out_data[57]`` at SS). The register clock latencies below are from the
-sign-off of run clean_pin, taken midway between the early and the late arrival
+sign-off of run clean_skew, taken midway between the early and the late arrival
 (5% OCV) with the extracted parasitics of each corner. They are the same in
 func and shift. The registers inside the tiles are left out, because the
 sign-off times the tiles by their Liberty views.
@@ -367,19 +366,19 @@ sign-off times the tiles by their Liberty views.
      - ``clk``, output registers (129), min / mean / max
      - ``hclk``, mean of 93 registers
    * - SS
-     - 532.2 ps
-     - 482.1 / 517.2 / 536.7 ps
-     - 494.0 / 514.5 / 542.6 ps
+     - 532.1 ps
+     - 498.2 / 517.7 / 536.7 ps
+     - 494.0 / 514.3 / 542.6 ps
      - 140.8 ps
    * - TT
      - 415.3 ps
-     - 378.4 / 401.6 / 413.6 ps
-     - 385.6 / 402.6 / 424.4 ps
+     - 390.6 / 402.0 / 413.6 ps
+     - 385.6 / 402.4 / 424.0 ps
      - 106.4 ps
    * - FF
      - 347.2 ps
-     - 318.0 / 333.5 / 340.8 ps
-     - 320.4 / 337.5 / 360.1 ps
+     - 327.9 / 333.8 / 340.8 ps
+     - 320.4 / 337.4 / 359.8 ps
      - 86.9 ps
 
 The chip's clock driver takes the place of the modelled buffer, so a slower
@@ -388,18 +387,18 @@ edge at the ``clk`` pin moves all the latencies above.
 The first column is the arrival that the port budgets count from. The chip
 must clock the blocks on the far side of the sample and output ports at
 that latency, counted from the same edge, or carry the difference in its own
-budget. In run clean_pin the registers behind the ports lie within 50.05 ps
-of the mean at SS on ``clk``, against a limit of 50 ps. The earliest of them,
-``u_input/sample_data[55]`` at 482.1 ps, is the one register over the limit,
-and the top's sign-off fails on it. On ``hclk`` they lie within 7.3 ps (limit
+budget. In run clean_skew the registers behind the ports lie within 38.1 ps
+of the mean at SS on ``clk``, against a limit of 50 ps, so the top passes
+this sign-off item. The earliest of them, ``u_output/g_slice[5].slice_q[3]``
+at 494.0 ps, sets that figure. On ``hclk`` they lie within 7.3 ps (limit
 125 ps). The worst register clock slew is 27.3 ps at TT (limit 60 ps).
 
 Note that the SDC names the register nearest the mean as the reference of
 each port delay, and that register differs by corner (at SS
-``g_feeder[1].u_feeder/window_x[12]``, at TT
-``u_sequencer/tile_r_mma2[3]``, at FF ``u_regs/apply[6]``). A chip SDC that
-takes these constraints over must keep the reference or replace it by the
-latencies above.
+``g_feeder[0].u_feeder/window_y[0]``, at TT
+``g_feeder[0].u_feeder/window_x[9]``, at FF ``u_regs/pending_hold[3]``).
+A chip SDC that takes these constraints over must keep the reference or
+replace it by the latencies above.
 
 Resets
 ------
@@ -462,7 +461,7 @@ inside the tiles. Scan flops have a QN output, so some chains invert. The
 ten synchronizer flops (two each for the reset, the request, the
 acknowledge, the compute reset state and the interrupt) are not scanned.
 
-The chains below were shifted through the routed netlist of run clean_pin
+The chains below were shifted through the routed netlist of run clean_skew
 (21 of 21 pass).
 
 .. list-table::
@@ -504,7 +503,7 @@ The supply is 0.7 V on VDD and VSS. The top's rows have M1 and M2 rails, M5
 straps at a 5.4 um pitch run over the top's rows and the SRAMs, and the tiles
 bring their M5 straps. Over these lies a mesh on M8 (horizontal) and M9
 (vertical) that covers the die but the notch. Signals route on M2 to M7, so
-M8 and M9 carry the mesh alone. In the routed database of run clean_pin:
+M8 and M9 carry the mesh alone. In the routed database of run clean_skew:
 
 =========================  ================================================
 item                       value
@@ -541,7 +540,7 @@ modelled pad               16 um, fed through the M9 straps under it
 sign-off source points     1,008 on VDD and 1,008 on VSS, 2 um apart
 =========================  ================================================
 
-The sign-off of run clean_pin solved the grid with ideal supplies at those
+The sign-off of run clean_skew solved the grid with ideal supplies at those
 points, so its drop holds only if the chip's bumps land on these sites.
 
 .. list-table::
@@ -553,16 +552,16 @@ points, so its drop holds only if the chip's bumps land on these sites.
      - source
    * - power at TT on the bench's workload, clk 1 ns, hclk 2.5 ns
      - 164.3 mW
-     - run clean_pin, sign-off
+     - run clean_skew, sign-off
    * - of which the eight tiles
      - 123.2 mW (15.39 mW each)
-     - tile sign-off, run clean_pin
+     - tile sign-off, run clean_skew
    * - of which the five SRAMs (estimate)
      - 30.1 mW
-     - run clean_pin, sign-off
+     - run clean_skew, sign-off
    * - of which the top's cells
      - 11.0 mW
-     - run clean_pin, sign-off
+     - run clean_skew, sign-off
    * - mean supply current
      - 235 mA (164.3 mW at 0.7 V)
      - derived
@@ -571,16 +570,16 @@ points, so its drop holds only if the chip's bumps land on these sites.
      - derived
    * - largest current in one grid segment
      - 2.05 mA on VDD, 1.54 mA on VSS
-     - run clean_pin, sign-off
+     - run clean_skew, sign-off
    * - static drop, top grid (limit 2.6%)
      - 1.864% on VDD (13.0 mV), 1.645% on VSS (11.5 mV)
-     - run clean_pin, sign-off
+     - run clean_skew, sign-off
    * - static drop, tile (limit 0.4%)
      - 0.106%
-     - tile sign-off, run clean_pin
+     - tile sign-off, run clean_skew
    * - sum of both levels (limit 3%)
      - 1.970%
-     - run clean_pin, own checks
+     - run clean_skew, own checks
 
 The worst drop lies at the coefficient SRAMs, at (197.1, 14.1) on VDD and
 (178.6, 13.7) on VSS. The current of each site, a peak current and any
@@ -600,7 +599,7 @@ Hand-off
 
 ``make views`` writes the views of both levels into ``build/views/eq_tile/``
 and ``build/views/trieste_eq/``. The views of both levels come from the layouts
-of run clean_pin.
+of run clean_skew.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +660,7 @@ Some points about the views:
 
 The figures in these notes were read from the routed databases and the
 sign-off records, not from the files under ``build/views/``. In run
-clean_pin, ``make views`` found the notch of the top's abstract free on every
+clean_skew, ``make views`` found the notch of the top's abstract free on every
 layer with the 129 output pins on its edges, and ``make check-top-liberty``
 found the top's slow and fast Liberty views within 15.7 ps (setup) and
 41.4 ps (hold) of flat timing at the ports.
@@ -685,6 +684,10 @@ Other figures carry these limits:
   cells' pins, since the kit has no LVS deck, and did not look inside the
   tiles.
 - Flat timing of both routed levels passes FF func hold by +9.0 ps in run
-  clean_pin, as the sign-off does with the tiles timed by their views. Its
+  clean_skew, as the sign-off does with the tiles timed by their views. Its
   worst hold path across a tile's boundary, from ``g_tile[1]`` into
-  ``u_sequencer/read_q[52]``, has +16.1 ps.
+  ``u_sequencer/read_q[4]``, has +17.3 ps.
+- The top's Liberty views time the input arcs at an ideal input edge and set
+  no ``max_transition`` on the inputs. A chip that drives these ports with a
+  slow edge must allow for the input buffers' extra delay itself, or time
+  the ports on the flat netlist.

@@ -445,7 +445,9 @@ place but not made earlier without rebuilding its branch. Read on run
 clean_pin's routed top with placement estimates for the new nets, the step
 put one buffer at ``clkbuf_leaf_13_clk`` and moved its registers from -50.1
 to -23.6 ps at SS, and reported ``clkbuf_leaf_20_clk`` (two sequencer
-registers that are on no port path) at +44.9 ps at the fast corner.
+registers that are on no port path) at +44.9 ps at the fast corner. On run
+clean_skew the step put that buffer in the detailed route's session, and
+sign-off read the port registers within 38.1 ps of the mean at SS.
 
 After the flow's final report, a stage of its own
 (``flow/trieste_eq/final_timing.tcl``) reads the flow's SPEF at each corner,

@@ -103,7 +103,12 @@ Own checks, simulations and flat timing
 - ``make flat-timing``: all four pass (``runs/flat_timing_skew.txt``): SS
   func setup +57 ps, hold +25 ps; FF func hold +9 ps; shift passes at both
   corners.
-- ``make views`` and ``make check-top-liberty`` on the run's build: @VIEWS@
+- ``make views`` and ``make check-top-liberty`` on the run's build: both pass
+  (``runs/views_skew.txt``, ``runs/top_liberty_check_skew.txt``). The top's
+  abstract keeps the notch free on every layer with its 129 output pins on
+  the notch edges, and the top's Liberty agrees with flat timing at the
+  ports within 0.00 ps on inputs, 15.7 ps on clock-to-output setup and
+  41.4 ps on hold (``hresp`` at SS), inside the check's limits.
 
 What failed or went unchecked
 -----------------------------
