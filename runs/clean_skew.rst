@@ -67,9 +67,10 @@ top layout, synthesis to            2 h 23 min            2 h 04 min
 extracted timing
 flow's extracted reading            setup +35.9, hold     setup +36.1, hold
                                     +9.0 ps, 0 slew       +9.0 ps, 0 slew
-hold buffers (tree, global route,   1,537 / 1,863 /       1,537 / 1,863 /
-routed; named by the flow's         1,873, 1,116 on       1,873, 1,116 on
-repair)                             ``in_data``           ``in_data``
+hold buffers (tree, global route,   2,689 / 3,159 /       2,689 / 3,159 /
+routed), all of them                3,273                 3,273
+  as the runs' records counted      1,537 / 1,863 /       1,537 / 1,863 /
+  (top-level names only)            1,873                 1,873
 port-register skew, clk, SS         50.05 ps (fail)       38.1 ps (pass), 0 of 329 over
 sign-off setup / hold               +66.0 / +9.0 ps       +65.4 / +9.0 ps
 sign-off power                      164.3 mW              164.3 mW
@@ -126,10 +127,17 @@ What failed or went unchecked
   After the runs clean_signoff (325 ps), clean_grt and clean_pin (155 ps)
   and this one (151 ps), each with its own fix, the spread budgets stay
   listed with this run's figures.
-- Hold buffers: 1,873 named by the flow's repair in the routed top, about
-  one per top register, 1,116 of them on ``in_data``. The ECO's own hold
-  repair inserted 54 buffers here against 24 on run clean_pin, since the
-  delayed leaf's four ``in_data`` registers now capture later.
+- Hold buffers: 3,273 in the routed top, about 1.7 for each of its 1,941
+  registers: 1,116 on ``in_data``, 1,611 behind register outputs (mostly
+  scan hops), and the rest behind the SRAMs' read data, the AHB-Lite inputs
+  and clock-gate enables. The script that counts them
+  (``scripts/hold_buffers.tcl``) matched only top-level names, while the
+  repairs name a buffer under the module of its net (``u_input/hold123``),
+  so every earlier record counted only the top-level ones (1,873 here and
+  on run clean_pin, against 3,273 in both). The script now takes the last
+  part of the name. The ECO's hold repair reported 54 buffers here against
+  24 on run clean_pin, since the delayed leaf's four ``in_data`` registers
+  capture later.
 - The route-session ECO reports late leaves and leaves them as they are.
 - The top's own Liberty still reads its input arcs at an ideal edge and
   sets no input limit.

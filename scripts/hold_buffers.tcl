@@ -3,8 +3,10 @@
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 
+# The route-session ECO names its buffers under the module of their net
+# (u_input/hold123), so only the last part of the name counts.
 proc is_hold_buffer { inst } {
-  return [string match hold* [$inst getName]]
+  return [string match hold* [lindex [split [$inst getName] /] end]]
 }
 
 proc net_driver { net } {

@@ -70,7 +70,7 @@ commit.
 | top setup and hold, 5% OCV | no violation | met in every mode and corner in sign-off (setup +65.4 ps, hold +9.0 ps); flow's extracted reading +36.1 ps setup, +9.0 ps hold | clean_skew |
 | port-register skew, clk | 50 ps at every corner | 38.1 ps at SS, 29.7 ps at TT, 26.8 ps at FF (50.05 ps at SS on run clean_pin) | clean_skew |
 | top layout time | within a session | 2 h 04 min from synthesis to extracted timing (first detailed route 53 min, ECO reroute 43 min, 14 threads); the whole `make signoff` 4 h 04 min | clean_skew |
-| top hold buffers | well under one per top register | 1,537 after the tree (0.83 per register), 1,863 after global route, 1,873 routed, 1,116 of them on `in_data` inputs | clean_skew |
+| top hold buffers | well under one per top register | **2,689** after the tree, 3,159 after global route, **3,273** routed (1.7 per register), 1,116 of them on `in_data` inputs and 1,611 behind register outputs; earlier records counted only top-level names (1,873 routed) | clean_skew, scripts/hold_buffers.tcl of the release commit |
 | top clock insertion, SS / FF | 600 / 420 ps (plan) | **604.3** / 417.5 ps routed, each corner alone | clean_skew, own checks of commit 1165896 |
 | top clock spread, SS / FF | 100 / 70 ps (plan) | **150.6 / 118.5** ps routed, each corner alone (what the figure holds: doc/plan.rst, Clock budgets) | clean_skew, own checks of commit 1165896 |
 | top outline goal | at most 111,870 um2 | 111,870 um2 (sign-off goals pass) | clean_skew |
@@ -111,8 +111,10 @@ Open:
   5% derates of both analyses on a tree of about 550 ps, and the leaves' mean arrivals lie from
   38 ps before to 35 ps after the mean. The latest register sits on a leaf that the ECO reports
   as late and does not yet advance (runs/clean_skew.rst);
-- the hold buffers, 1,873 routed (about one per top register), 1,116 of them on the `in_data`
-  inputs, whose minimum budget counts from the registers' mean arrival across a deep tree;
+- the hold buffers, 3,273 routed (about 1.7 per top register), 1,116 of them on the `in_data`
+  inputs, whose minimum budget counts from the registers' mean arrival across a deep tree, and
+  1,611 behind register outputs. The counting script had matched only top-level names, so
+  earlier records (1,873 routed on runs clean_pin and clean_skew) counted about 57% of them;
 - the top's own Liberty reads its input arcs at an ideal edge and sets no input limit.
 
 ## Layout of the repository
