@@ -111,6 +111,15 @@ Own checks, simulations and flat timing
   ports within 0.00 ps on inputs, 15.7 ps on clock-to-output setup and
   41.4 ps on hold (``hresp`` at SS), inside the check's limits.
 
+Release check
+-------------
+
+``signoff run --release`` of both levels, in a clean clone of commit 0efe933
+with ``build/`` pointing at this run's build and an ``--out`` of its own for
+each level, gave SIGNOFF PASS for the tile (28 checks) and the top (31
+checks), with the pending list that holds only the project's own rows
+(``runs/release_check_skew.txt``).
+
 What failed or went unchecked
 -----------------------------
 
