@@ -90,8 +90,9 @@ Closed:
 - the reference model, its tests and the generated vectors;
 - the RTL of both levels at `TAPS` = 3, frozen at commit cf3d14e, bit-exact against the model in
   every bench run;
-- CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on a clean clone of
-  commit 2396cc2 in about 18 minutes beside the layout run;
+- CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on clean clones of
+  commit 2396cc2 (about 18 minutes, beside the layout run) and of 0efe933 (22 minutes, beside
+  the release check);
 - sign-off of both levels from one clean `make signoff` at one commit (run clean_skew): SIGNOFF
   PASS for the tile and for the top, with scan shift, the four-state simulation and flat timing
   passing;
