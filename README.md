@@ -33,12 +33,12 @@ empty build folder (runs/clean_skew.rst, console log in runs/clean_skew_log.txt)
 give SIGNOFF PASS there, the tile with 28 checks and the top with 31, and scan shift, the
 four-state simulation and flat timing of both levels pass. The commits after 2396cc2 change
 no input of the layout: they change the own checks (each corner read in a session of its
-own), the documents, the run records and the pending list.
+own), the hold-buffer count (scripts/hold_buffers.tcl), the documents, the run records and the
+pending list.
 
 `signoff run --release` passes at both levels on the run's build with the release's
 configuration and pending list (runs/release_check_skew.txt). What remains open is listed
-in signoff/pending and below. The top misses its own clock
-budgets for clk (spread 150.6 ps at SS and 118.5 ps at FF against 100 and 70 ps, insertion
+in signoff/pending and below. The top misses its own clock budgets for clk (spread 150.6 ps at SS and 118.5 ps at FF against 100 and 70 ps, insertion
 604.3 ps at SS against 600 ps), so the design is not signed off by the project's own
 definition, which asks every own script to pass as well.
 
