@@ -49,9 +49,9 @@ TOP_CLOCK_FILES = flow/trieste_eq/pre_cts.tcl flow/trieste_eq/post_cts.tcl flow/
   flow/common/scan_restitch.tcl flow/common/scan.tcl
 TOP_LATER_FILES = $(TOP_CLOCK_FILES) flow/trieste_eq/eco_route.tcl flow/trieste_eq/final_timing.tcl flow/trieste_eq/report.tcl flow/trieste_eq/image.tcl
 TOP_PLACE_FILES = $(TOP_SYNTH_FILES) $(filter-out $(TOP_LATER_FILES),$(wildcard flow/trieste_eq/*.tcl)) \
-  $(filter-out flow/common/scan_restitch.tcl flow/common/clock_balance.tcl flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+  $(filter-out flow/common/scan_restitch.tcl flow/common/clock_balance.tcl flow/common/eco.tcl flow/common/clock_trim.tcl,$(wildcard flow/common/*.tcl))
 TOP_FINISH_FILES = $(TOP_SYNTH_FILES) $(TOP_CLOCK_FILES) flow/trieste_eq/rc.tcl flow/trieste_eq/rc_fitted.tcl flow/trieste_eq/eco_route.tcl \
-  flow/common/eco.tcl
+  flow/common/eco.tcl flow/common/clock_trim.tcl
 TOP_RTL_FILES = $(shell $(TOP_ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
 
 .PHONY: top-stamp-always

@@ -39,10 +39,38 @@ set_propagated_clock [all_clocks]
 # the hold repair that follows then sees the later clock. Every leaf counts,
 # not only those of port registers, so that the step does not depend on
 # which registers sign-off counts as port registers. A leaf that stands as
-# far after the mean is reported and left as it is: a leaf can be delayed
-# in place, but not made earlier without rebuilding its branch.
+# far after the mean loses the last of the balance's delay buffers in front
+# of it, where that buffer drives nothing else: on run clean_skew the latest
+# register of the top (u_sequencer/tile_coef_sel[3], on clkbuf_leaf_20_clk,
+# 35 ps after the mean at the slow corner behind five such buffers) set the
+# clk insertion at 604.3 ps against the budget's 600 ps, and the removal,
+# read on run clean_pin's final database, took that leaf to 10.4 ps.
+#
+# Then the clock cells' threshold flavours are trimmed (clock_trim.tcl) for
+# each clock whose spread exceeds its budget (doc/plan.rst, Clock budgets);
+# the trim stops once every corner is within budget, or after 50 changes.
 set ::eco_clock_count 0
 set ::eco_clock_share 0.8
+source [file dirname [info script]]/../common/clock_trim.tcl
+set ::eco_trim_budgets {
+  clk {slow 100e-12 fast 70e-12}
+  hclk {slow 40e-12 fast 30e-12}
+}
+
+# 1 where a clock's spread exceeds its budget at some corner.
+proc eco_clock_over_budget { } {
+  set internal [eco_trim_internal]
+  set over 0
+  dict for { clock budgets } $::eco_trim_budgets {
+    set ::eco_trim_budget $budgets
+    set spreads [eco_trim_spread [eco_trim_sinks $clock $internal]]
+    utl::info FLW 1000 "ECO: clock $clock spread [eco_trim_line $spreads]."
+    if { [lindex [eco_trim_score $spreads] 0] > 1.0 } {
+      set over 1
+    }
+  }
+  return $over
+}
 
 # {clock {driver {corner {earliest latest}}}}: each clock driver's registers'
 # arrivals against the clock's mean, in seconds, and the clock's limit.
@@ -99,7 +127,7 @@ proc eco_clock_outliers { report } {
             lappend late $driver
           }
           if { $report } {
-            utl::warn FLW 991 "ECO: late leaf, left as it is: $line."
+            utl::warn FLW 991 "ECO: late leaf, $line."
           }
         }
       }
@@ -112,7 +140,8 @@ proc eco_clock_outliers { report } {
 # loads is delayed at its input, so that only its registers move.
 proc eco_clock_step { action } {
   if { $action eq "check" } {
-    return [expr { [llength [dict get [eco_clock_outliers 1] early]] > 0 }]
+    set early [llength [dict get [eco_clock_outliers 1] early]]
+    return [expr { [eco_clock_over_budget] || $early > 0 }]
   }
   set register_pins [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -148,6 +177,42 @@ proc eco_clock_step { action } {
       utl::info FLW 993 "ECO: $name at the clock input of $driver."
     }
   }
+  # LATE LEAVES
+  # A leaf behind the balance's delay buffers loses the last of them, where
+  # that buffer drives nothing but the leaf.
+  for { set round 0 } { $round < 2 } { incr round } {
+    set late [dict get [eco_clock_outliers 0] late]
+    set removed {}
+    foreach driver $late {
+      set cell [get_cells $driver]
+      set port [expr { [string match ICG* [get_property $cell ref_name]] ? "CLK" : "A" }]
+      set input [get_pins -of_objects $cell -filter "lib_pin_name==$port"]
+      set net [get_nets -of_objects $input]
+      set source [get_pins -of_objects $net -filter "direction==output && is_hierarchical==0"]
+      set buffer [get_cells -of_objects $source]
+      set loads [get_pins -of_objects $net -filter "direction==input && is_hierarchical==0"]
+      if { ![string match clkbal_* [get_full_name $buffer]] || [llength $loads] != 1 } {
+        utl::warn FLW 995 "ECO: late leaf $driver has no balance buffer of its own in front, left as it is."
+        continue
+      }
+      lappend removed [get_full_name $buffer]
+      utl::info FLW 1001 "ECO: [get_full_name $buffer] removed from the clock input of $driver."
+    }
+    if { [llength $removed] == 0 } {
+      break
+    }
+    # remove_buffers strips every buffer of the design, the clock tree's
+    # too, when a name does not match: each name is found first.
+    if { [llength [get_cells -quiet $removed]] != [llength $removed] } {
+      utl::error FLW 1002 "ECO: not every balance buffer found among $removed."
+    }
+    remove_buffers {*}$removed
+  }
+
+  dict for { clock budgets } $::eco_trim_budgets {
+    eco_clock_trim $clock $budgets 50
+  }
+
   set outliers [eco_clock_outliers 1]
   utl::info FLW 994 [format "ECO: %d clock buffers; %d early and %d late leaves remain." \
     $::eco_clock_count [llength [dict get $outliers early]] [llength [dict get $outliers late]]]
