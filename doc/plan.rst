@@ -296,6 +296,21 @@ as well: on run clean_pin about 65 ps of the top's 155 ps at the slow
 corner, where the top's registers spread 90 ps within the late analysis
 alone (``runs/clean_pin.rst``).
 
+What the top's spread leaves for the tree. Each sink has a window from its
+early to its late arrival; a tile's window adds its model's internal latency
+(``min_clock_tree_path`` early, ``max_clock_tree_path`` late) to the tile
+pin's window. On run clean_skew's routed top the tiles' windows are 82.4 to
+85.2 ps at SS and 51.8 to 55.1 ps at FF (the pin's early and late arrival
+about 39 and 24 ps apart, the model's 44.5 and 28.0 ps), and the top's
+registers' windows 64 to 78 ps at SS and 42 to 52 ps at FF. With every
+sink's middle at the same time, the spread would still be 85.2 and 55.1 ps,
+so the budgets of 100 and 70 ps leave 15 ps at each corner for the
+differences between the sinks' middles, which lay 81.0 ps apart at SS and
+70.8 ps at FF on that run. The budget gave the tile 80 ps and counted
+neither the derates on the top's 300 ps path to the tile pin nor the same
+derates on the top's own registers. The budgets are kept as derived; the
+miss and this cause are listed.
+
 Wire estimates and repair margins
 ---------------------------------
 
@@ -439,15 +454,37 @@ left every leaf within its tolerance. A leaf whose registers stand more than
 80% of the limit (40 ps for clk) before the mean at a corner gets a BUFx4 at
 its input, as the tree's balance delays a leaf, and is read again, up to
 three times, ahead of the ECO's hold repair, which then sees the later clock.
-It counts every leaf, not only those of port registers; a leaf as far after
-the mean is reported (``FLW-0991``) and left, since a leaf can be delayed in
-place but not made earlier without rebuilding its branch. Read on run
+It counts every leaf, not only those of port registers. Up to run
+clean_skew a leaf as far after the mean was reported (``FLW-0991``) and
+left; from commit bc11233 it also loses the last of the balance's delay
+buffers in front of it where that buffer drives nothing else
+(``FLW-1001``). Read on run
 clean_pin's routed top with placement estimates for the new nets, the step
 put one buffer at ``clkbuf_leaf_13_clk`` and moved its registers from -50.1
 to -23.6 ps at SS, and reported ``clkbuf_leaf_20_clk`` (two sequencer
 registers that are on no port path) at +44.9 ps at the fast corner. On run
 clean_skew the step put that buffer in the detailed route's session, and
 sign-off read the port registers within 38.1 ps of the mean at SS.
+
+Clock trim (commit bc11233, ``flow/common/clock_trim.tcl``). After the leaf
+step, each clock whose spread exceeds its budget (Clock budgets, above) at a
+corner is trimmed by swapping single clock cells between the threshold
+flavours R, L and SL. The flavours share outline and pins, so a swap needs
+no new routing, and it moves a branch by 1 to 9 ps at SS, finer than the
+balance's buffers (about 25 ps). The trim measures every register, memory
+and tile clock pin on the extraction with the sign-off's own latency measure
+(``::clock_arrival``), a tile's pin with its model's internal latency, and
+takes the spread as the own checks do. At each round it tries every clock
+cell on the path to each corner's earliest sink one flavour slower and every
+cell on the path to its latest sink one flavour faster, and keeps the swap
+that lowers the worst spread against its budget most, unless the swap
+brings a load a slower edge than the slowest clock pin had before. It stops
+when every corner is within budget, when no swap helps, or after 50 swaps.
+Read on run clean_skew's final database with its SPEF, the leaf step and 30
+swaps took the clk spread from 150.6 to 110.3 ps at SS and from 118.5 to
+82.3 ps at FF; the trim alone, with 40 swaps, gave 118.9 and 84.6 ps, and a
+new session that read that swapped database with the same SPEF gave the
+same figures to 0.01 ps. A round costs about 25 s at the top.
 
 After the flow's final report, a stage of its own
 (``flow/trieste_eq/final_timing.tcl``) reads the flow's SPEF at each corner,
