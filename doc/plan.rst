@@ -299,14 +299,16 @@ alone (``runs/clean_pin.rst``).
 What the top's spread leaves for the tree. Each sink has a window from its
 early to its late arrival; a tile's window adds its model's internal latency
 (``min_clock_tree_path`` early, ``max_clock_tree_path`` late) to the tile
-pin's window. On run clean_skew's routed top the tiles' windows are 82.4 to
-85.2 ps at SS and 51.8 to 55.1 ps at FF (the pin's early and late arrival
+pin's window. On run clean_skew's routed top (``make clock-windows-top``,
+``scripts/clock_windows.tcl``) the tiles' windows are 82.5 to 85.3 ps at SS
+and 51.9 to 55.1 ps at FF (the pin's early and late arrival
 about 39 and 24 ps apart, the model's 44.5 and 28.0 ps), and the top's
-registers' windows 64 to 78 ps at SS and 42 to 52 ps at FF. With every
-sink's middle at the same time, the spread would still be 85.2 and 55.1 ps,
+registers' and memories' windows 64.0 to 77.0 ps at SS and 42.4 to 51.5 ps
+at FF. With every sink's middle at the same time, the spread would still be
+85.3 and 55.1 ps,
 so the budgets of 100 and 70 ps leave 15 ps at each corner for the
-differences between the sinks' middles, which lay 81.0 ps apart at SS and
-70.8 ps at FF on that run. The budget gave the tile 80 ps and counted
+differences between the clock drivers' middles, which lay 81.0 ps apart at
+SS and 70.8 ps at FF on that run. The budget gave the tile 80 ps and counted
 neither the derates on the top's 300 ps path to the tile pin nor the same
 derates on the top's own registers. The budgets are kept as derived; the
 miss and this cause are listed.

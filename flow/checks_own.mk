@@ -39,3 +39,15 @@ own-checks-top:
 	  OWN_SLOW_LIBS="$(call own_libs,$(TOP_ORFS),SLOW_LIB_FILES)" \
 	  OWN_FAST_LIBS="$(call own_libs,$(TOP_ORFS),FAST_LIB_FILES)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OWN_CHECKS)
+
+# Each clk sink's early-to-late window at the routed top, one corner a
+# session (scripts/clock_windows.tcl): a report, not a check.
+.PHONY: clock-windows-top
+clock-windows-top:
+	@for corner in slow fast; do \
+	  lib=$$(echo $$corner | tr a-z A-Z); \
+	  CW_CORNER=$$corner CW_RESULTS=$(OWN_TOP_FINAL_RESULTS) \
+	    CW_LIBS="$$($(TOP_ORFS) -s print-$${lib}_LIB_FILES | sed -n "s/^$${lib}_LIB_FILES: //p")" \
+	    CW_TILE_LIB=$$([ $$corner = slow ] && echo $(TOP_TILE_LIB_SLOW) || echo $(TOP_TILE_LIB_FAST)) \
+	    openroad -no_init -no_splash -exit scripts/clock_windows.tcl || exit 1; \
+	done
