@@ -155,6 +155,7 @@ and Python 3 with NumPy and pytest.
 | `make signoff` | both levels from a clean checkout to GDS on 14 layout threads (`SIGNOFF_THREADS`), the full sign-off of each and every own check, the tile's beside the top's layout; ends with the flow's stage times and `signoff: N passed, N failed` |
 | `make views` | the hand-off views of both levels into `build/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
 | `make check-top-liberty` | the top's Liberty against flat timing at its ports, both corners |
+| `make clock-windows-top` | each clk driver's early-to-late window and middle at the routed top, one corner a session, as the own checks' spread counts them (a report, not a check) |
 | `openroad -exit -no_init scripts/drc_classes.tcl` | the detailed router's violation reports (`DRC_REPORTS`) sorted by place, type and layer, and 10 um bin, on a database (`DRC_DB`) |
 | `tb/macro_checks.sh OUT [NETLIST]` | the bench's twelve runs with the macro enable checks bound in (outside the sign-off) |
 
