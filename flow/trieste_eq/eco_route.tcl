@@ -49,6 +49,16 @@ set_propagated_clock [all_clocks]
 # Then the clock cells' threshold flavours are trimmed (clock_trim.tcl) for
 # each clock whose spread exceeds its budget (doc/plan.rst, Clock budgets);
 # the trim stops once every corner is within budget, or after 50 changes.
+#
+# Both steps are off (eco_clock_trim 0). On run clean_trim they removed one
+# balance buffer and swapped 34 clock cells, reading the clk spread as 105.0
+# and 85.0 ps (SS, FF) against 150.6 and 118.5 ps before, and the detailed
+# router that followed in the same session stopped with a segmentation
+# fault in its pin access (drt::FlexPA::genInstAccessPoints) before its
+# first pass; the layout ended there. Which change the router could not
+# take is not yet known. Off, the ECO changes the design as at commit
+# 2396cc2 (run clean_skew) and reports each clock's spread.
+set ::eco_clock_trim 0
 set ::eco_clock_count 0
 set ::eco_clock_share 0.8
 source [file dirname [info script]]/../common/clock_trim.tcl
@@ -127,7 +137,7 @@ proc eco_clock_outliers { report } {
             lappend late $driver
           }
           if { $report } {
-            utl::warn FLW 991 "ECO: late leaf, $line."
+            utl::warn FLW 991 "ECO: late leaf, $line[expr { $::eco_clock_trim ? "" : ", left as it is" }]."
           }
         }
       }
@@ -141,7 +151,8 @@ proc eco_clock_outliers { report } {
 proc eco_clock_step { action } {
   if { $action eq "check" } {
     set early [llength [dict get [eco_clock_outliers 1] early]]
-    return [expr { [eco_clock_over_budget] || $early > 0 }]
+    set over [eco_clock_over_budget]
+    return [expr { ($::eco_clock_trim && $over) || $early > 0 }]
   }
   set register_pins [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -180,7 +191,7 @@ proc eco_clock_step { action } {
   # LATE LEAVES
   # A leaf behind the balance's delay buffers loses the last of them, where
   # that buffer drives nothing but the leaf.
-  for { set round 0 } { $round < 2 } { incr round } {
+  for { set round 0 } { $::eco_clock_trim && $round < 2 } { incr round } {
     set late [dict get [eco_clock_outliers 0] late]
     set removed {}
     foreach driver $late {
@@ -209,8 +220,10 @@ proc eco_clock_step { action } {
     remove_buffers {*}$removed
   }
 
-  dict for { clock budgets } $::eco_trim_budgets {
-    eco_clock_trim $clock $budgets 50
+  if { $::eco_clock_trim } {
+    dict for { clock budgets } $::eco_trim_budgets {
+      eco_clock_trim $clock $budgets 50
+    }
   }
 
   set outliers [eco_clock_outliers 1]
