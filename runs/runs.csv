@@ -58,3 +58,5 @@ clean_pin,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,26344,0.19,e34c20b,make si
 clean_pin,trieste_eq,final,0.0359,,0.0090,0,0,,14139,9.21,e34c20b,make signoff in a clean clone; top 2 h 23 min (first DRT 55 min + ECO reroute 57 min on 14 threads); 8 far clock loads split; ECO 147 cells (tile-pin slews); 1,873 hold buffers routed (1,116 on in_data); sign-off 29 passed, clocks fails on port skew 50.05 ps (1 of 329 registers); flat timing passes; own checks 24 of 31 (clk spread 155/181 ps, insertion 605/469 ps)
 clean_skew,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,26344,0.19,2396cc2,make signoff in a clean clone; tile layout 71 min beside CI; the same DEF as clean_pin; own checks 23 of 23; SIGNOFF PASS (28 checks)
 clean_skew,trieste_eq,final,0.0361,,0.0090,0,0,,14140,9.21,2396cc2,make signoff in a clean clone; top 2 h 04 min (first DRT 53 min + ECO reroute 43 min on 14 threads); ECO clock step delays clkbuf_leaf_13_clk (one BUFx4); ECO 148 cells; port-register skew 38.1 ps at SS; SIGNOFF PASS (31 checks; setup +65.4 ps hold +9.0 ps); flat timing passes; own checks 24 of 31 in the run and 26 of 31 with each corner alone (clk spread 151/118 ps; insertion 604 ps at SS)
+clean_trim,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,26344,0.19,bc11233,make signoff in a clean clone; tile layout 67 min beside CI; the same DEF as clean_skew; own checks 23 of 23; SIGNOFF PASS (28 checks)
+clean_trim,trieste_eq,5_2_route,,,,,,,,,bc11233,make signoff in a clean clone; first DRT as clean_skew (5284/761/495/18/0; 61 min beside CI); ECO: leaf_13 buffer and one balance buffer removed and 34 clock flavour swaps (clk spread 155.2/121.3 -> 105.0/85.0 ps SS/FF on the ECO's extraction); the ECO's second detailed route stopped with a segmentation fault in pin access; no top layout; trim off from 16cc6dd
