@@ -22,6 +22,7 @@ proc net_driver { net } {
 # Each chain of hold buffers is traced back through buffers and inverters to
 # a port or to the first other cell.
 set sources [dict create]
+set register_sinks [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if { ![is_hold_buffer $inst] } {
@@ -66,10 +67,40 @@ foreach inst [$block getInsts] {
     set chain $next
   }
   dict incr sources $source $count
+
+  # Where a chain that starts at a register output ends: the first pin past
+  # the buffers and inverters, by cell kind and pin (SDFHx1/D or SDFHx1/SI).
+  if { [string match SDF*/QN $source] } {
+    set sink other
+    set front $inst
+    for { set depth 0 } { $depth < 64 } { incr depth } {
+      set next ""
+      foreach iterm [[[$front findITerm Y] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if { [is_hold_buffer $load] || [regexp {^(BUF|INV)} $master] } {
+          set next $load
+        } else {
+          set sink "[lindex [split $master _] 0]/[regsub {\[.*} [[$iterm getMTerm] getName] {}]"
+        }
+      }
+      if { $sink ne "other" || $next eq "" } {
+        break
+      }
+      set front $next
+    }
+    dict incr register_sinks $sink $count
+  }
 }
 puts "HOLD total $total"
 foreach source [lsort [dict keys $sources]] {
   puts [format "HOLD %6d  %s" [dict get $sources $source] $source]
+}
+foreach sink [lsort [dict keys $register_sinks]] {
+  puts [format "HOLD FROM REGISTER OUTPUTS TO %-16s %6d" $sink [dict get $register_sinks $sink]]
 }
 
 # SCAN HOPS

@@ -31,10 +31,18 @@ constraints, the flow that rebuilds both levels from a clean checkout, the hand-
 It rests on run clean_skew, `make signoff` from a clean checkout of commit 2396cc2 with an
 empty build folder (runs/clean_skew.rst, console log in runs/clean_skew_log.txt). Both levels
 give SIGNOFF PASS there, the tile with 28 checks and the top with 31, and scan shift, the
-four-state simulation and flat timing of both levels pass. The commits after 2396cc2 change
-no input of the layout: they change the own checks (each corner read in a session of its
-own), the hold-buffer count (scripts/hold_buffers.tcl), the documents, the run records and the
-pending list.
+four-state simulation and flat timing of both levels pass. The commits up to the tag (f4106b3)
+change no input of the layout after 2396cc2: they change the own checks (each corner read in a
+session of its own), the hold-buffer count (scripts/hold_buffers.tcl), the documents, the run
+records and the pending list.
+
+After the tag, commit bc11233 gave the top's route-session ECO a clock trim (threshold-flavour
+swaps of clock cells) and a step that removes a late leaf's last balance buffer. Run clean_trim
+(`make signoff` of bc11233 from a clean clone, runs/clean_trim.rst) signed off the tile again,
+but the top's detailed router stopped with a segmentation fault after those steps, so both are
+off from commit 16cc6dd. Off, the ECO changes the design as at 2396cc2 and only reports each
+clock's spread; this was read on run clean_skew's final database, not rebuilt through a layout,
+and the flow files differ from 2396cc2's, so `make signoff` at the head routes the top again.
 
 `signoff run --release` passes at both levels on the run's build with the release's
 configuration and pending list (runs/release_check_skew.txt). What remains open is listed
@@ -74,7 +82,7 @@ commit.
 | top layout time | within a session | 2 h 04 min from synthesis to extracted timing (first detailed route 53 min, ECO reroute 43 min, 14 threads); the whole `make signoff` 4 h 04 min | clean_skew |
 | top hold buffers | well under one per top register | **2,689** after the tree, 3,159 after global route, **3,273** routed (1.7 per register), 1,116 of them on `in_data` inputs and 1,611 behind register outputs; earlier records counted only top-level names (1,873 routed) | clean_skew, scripts/hold_buffers.tcl of the release commit |
 | top clock insertion, SS / FF | 600 / 420 ps (plan) | **604.3** / 417.5 ps routed, each corner alone | clean_skew, own checks of commit 1165896 |
-| top clock spread, SS / FF | 100 / 70 ps (plan) | **150.6 / 118.5** ps routed, each corner alone (what the figure holds: doc/plan.rst, Clock budgets) | clean_skew, own checks of commit 1165896 |
+| top clock spread, SS / FF | 100 / 70 ps (plan) | **150.6 / 118.5** ps routed, each corner alone (what the figure holds: doc/plan.rst, Clock budgets); each tile's own early-to-late window is up to 85.3 / 55.1 ps (runs/clock_windows_skew.txt); run clean_trim's ECO read 105.0 / 85.0 ps after its trim, before its detailed route failed | clean_skew, own checks of commit 1165896; clean_trim |
 | top outline goal | at most 111,870 um2 | 111,870 um2 (sign-off goals pass) | clean_skew |
 | top DRC, LVS, routing | no error | pass | clean_skew |
 | top static IR drop | 2.6% | pass in sign-off; top and tile sum 1.970% against 3% (own check) | clean_skew |
@@ -91,8 +99,9 @@ Closed:
 - the RTL of both levels at `TAPS` = 3, frozen at commit cf3d14e, bit-exact against the model in
   every bench run;
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on clean clones of
-  commit 2396cc2 (about 18 minutes, beside the layout run) and of 0efe933 (22 minutes, beside
-  the release check);
+  commit 2396cc2 (about 18 minutes, beside the layout run), of 0efe933 (22 minutes, beside
+  the release check), of bc11233 and 75952f9 (beside run clean_trim) and of 16cc6dd, whose
+  flow is the head's;
 - sign-off of both levels from one clean `make signoff` at one commit (run clean_skew): SIGNOFF
   PASS for the tile and for the top, with scan shift, the four-state simulation and flat timing
   passing;
@@ -110,14 +119,26 @@ Closed:
 
 Open:
 - the top's own clock budgets for clk: spread 150.6 / 118.5 ps against 100 / 70 ps and
-  insertion 604.3 ps at SS against 600 ps (signoff/pending). About 55 ps of the spread are the
-  5% derates of both analyses on a tree of about 550 ps, and the leaves' mean arrivals lie from
-  38 ps before to 35 ps after the mean. The latest register sits on a leaf that the ECO reports
-  as late and does not yet advance (runs/clean_skew.rst);
+  insertion 604.3 ps at SS against 600 ps (signoff/pending). Each sink's window from its early
+  to its late arrival is up to 85.3 ps at SS and 55.1 ps at FF for a tile seen through its
+  model, so the budgets as derived leave 15 ps at each corner for the differences between the
+  clock drivers, which lie 81.0 / 70.8 ps apart (doc/plan.rst, Clock budgets; `make
+  clock-windows-top`). The latest register sits on a leaf that the ECO reports as late
+  (runs/clean_skew.rst);
+- the route-session ECO's clock trim and late-leaf step (commit bc11233): on run clean_trim
+  they read the clk spread down to 105.0 / 85.0 ps on the ECO's extraction, and the detailed
+  router that followed stopped with a segmentation fault in its pin access; which change it
+  could not take is not known, and both steps are off;
 - the hold buffers, 3,273 routed (about 1.7 per top register), 1,116 of them on the `in_data`
   inputs, whose minimum budget counts from the registers' mean arrival across a deep tree, and
-  1,611 behind register outputs. The counting script had matched only top-level names, so
-  earlier records (1,873 routed on runs clean_pin and clean_skew) counted about 57% of them;
+  1,611 behind register outputs. Of those 1,611, 763 end at another register's data input with
+  only buffers and inverters between, 315 at a scan input, 295 at the capture SRAMs' write data,
+  13 at SRAM controls and 225 at logic gates (runs/hold_buffers_skew.txt, scripts/hold_buffers.tcl
+  on run clean_skew's routed top); the scan hops hold 292 (267 on the 189 hops across leaves, 25
+  on the 1,728 within one). Earlier text said that the 1,611 were mostly scan hops, which these
+  counts do not bear out. The counting
+  script had matched only top-level names, so earlier records (1,873 routed on runs clean_pin
+  and clean_skew) counted about 57% of them;
 - the top's own Liberty reads its input arcs at an ideal edge and sets no input limit.
 
 ## Layout of the repository
