@@ -460,7 +460,7 @@ It counts every leaf, not only those of port registers. Up to run
 clean_skew a leaf as far after the mean was reported (``FLW-0991``) and
 left; from commit bc11233 it also loses the last of the balance's delay
 buffers in front of it where that buffer drives nothing else
-(``FLW-1001``). Read on run
+(``FLW-1001``), a step that is off since run clean_trim (below). Read on run
 clean_pin's routed top with placement estimates for the new nets, the step
 put one buffer at ``clkbuf_leaf_13_clk`` and moved its registers from -50.1
 to -23.6 ps at SS, and reported ``clkbuf_leaf_20_clk`` (two sequencer
@@ -487,6 +487,14 @@ swaps took the clk spread from 150.6 to 110.3 ps at SS and from 118.5 to
 82.3 ps at FF; the trim alone, with 40 swaps, gave 118.9 and 84.6 ps, and a
 new session that read that swapped database with the same SPEF gave the
 same figures to 0.01 ps. A round costs about 25 s at the top.
+
+On run clean_trim (``runs/clean_trim.rst``) the ECO removed one balance
+buffer and made 34 swaps, reading the clk spread down from 155.2 to
+105.0 ps at SS and from 121.3 to 85.0 ps at FF, and the detailed router
+that followed in the same session stopped with a segmentation fault in its
+pin access. Both steps are off from commit 16cc6dd (``eco_clock_trim`` in
+``flow/trieste_eq/eco_route.tcl``); off, the ECO changes the design as at
+commit 2396cc2 and reports each clock's spread (``FLW-1000``).
 
 After the flow's final report, a stage of its own
 (``flow/trieste_eq/final_timing.tcl``) reads the flow's SPEF at each corner,
