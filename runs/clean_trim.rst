@@ -76,15 +76,28 @@ checks, scan shift and flat timing of the top had no layout to read.
 Which change the router could not take is not known. The ECO's earlier
 edits (a new buffer, resized cells, hold buffers) have routed on every run
 since top_eco; new here are the removal of a clock buffer and the change of
-masters with the same outline. A trial on the tile, which swaps ten clock
-buffers from L to R in its own route-session ECO, was started after the
-run to tell the two apart (below).
+masters with the same outline.
+
+Trials on the tile, to tell the two apart (uncommitted hooks; the tile's
+own flow is unchanged): the tile's route stage ran again from run
+clean_trim's global route with an ECO step that swaps ten clock buffers
+from L to R with ``dbInst swapMaster``, once as it stands and once with the
+swapped cells held at their old masters while the router runs and given
+the new ones after. All three attempts (one on 14 threads; then both
+variants on 7 threads each, with the timing brought up to date after the
+swaps, as the top's trim does after each swap) stopped before the router,
+in the ECO's ``repair_design``, with ``EST-0104 inconsistent parasitics
+state``: the estimator does not take a master swapped under it, which the
+top's trim did not meet. So the trials decided nothing about the router's
+failure.
 
 What failed or went unchecked
 -----------------------------
 
 - The top's layout, and with it the top's sign-off, own checks, scan shift
   and flat timing of this run.
+- The cause of the router's failure is not found; the tile trials stopped
+  earlier, at ``EST-0104``.
 - The spread budgets stay missed: the best figures from a routed layout are
   run clean_skew's (150.6 / 118.5 ps); the trim's 105.0 / 85.0 ps were read
   before a detailed route that did not complete. Even at those figures the
