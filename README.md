@@ -128,7 +128,8 @@ Open:
 - the route-session ECO's clock trim and late-leaf step (commit bc11233): on run clean_trim
   they read the clk spread down to 105.0 / 85.0 ps on the ECO's extraction, and the detailed
   router that followed stopped with a segmentation fault in its pin access; which change it
-  could not take is not known, and both steps are off;
+  could not take is not known (three tile trials of the swap stopped earlier, at the
+  estimator's EST-0104), and both steps are off;
 - the hold buffers, 3,273 routed (about 1.7 per top register), 1,116 of them on the `in_data`
   inputs, whose minimum budget counts from the registers' mean arrival across a deep tree, and
   1,611 behind register outputs. Of those 1,611, 763 end at another register's data input with
