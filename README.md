@@ -100,7 +100,7 @@ Closed:
   every bench run;
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on clean clones of
   commit 2396cc2 (about 18 minutes, beside the layout run), of 0efe933 (22 minutes, beside
-  the release check), of bc11233 and 75952f9 (beside run clean_trim) and of 16cc6dd, whose
+  the release check), of bc11233 and 75952f9 (beside run clean_trim), of 16cc6dd and of 6c5b1f5, whose
   flow is the head's;
 - sign-off of both levels from one clean `make signoff` at one commit (run clean_skew): SIGNOFF
   PASS for the tile and for the top, with scan shift, the four-state simulation and flat timing
