@@ -332,9 +332,10 @@ top the fit takes the mean error of the fast corner's setup estimate from
 ======================  =========  ============================================
 repair                  hold       reason
 ======================  =========  ============================================
-after the tree          15 ps      a scan hop within one leaf reads about +17 ps
+after the tree, tile    15 ps      a scan hop within one leaf reads about +17 ps
                                    at the fast corner, so a larger margin buys a
-                                   buffer on every hop (1,426 of them at 20 ps)
+                                   buffer on every hop (1,426 of them at 20 ps);
+                                   the top repairs no hold here (below)
 after global routing    15 ps      the estimate reads hold about 10 ps high on
                                    average, up to 25 ps on paths out of a gated
                                    branch, which the ECO then repairs
@@ -342,6 +343,30 @@ ECO, on a miss only     13 ps      the tile's fast view reads its output arcs up
                                    to 8 ps later than its own cells and wires,
                                    so flat timing keeps about 5 ps
 ======================  =========  ============================================
+
+The top repairs hold first after global routing. Its tree is balanced
+again on global routes (``flow/trieste_eq/pre_grt.tcl``), which delays most
+leaves by one to seven buffers, so hold buffers placed against the tree as
+first built are often not needed once it is balanced: on run clean_skew,
+which repaired hold after the tree (2,689 buffers) and again after global
+routing (470), 1,176 of the 3,273 hold buffers of the routed top could go at
+the fast corner with the ECO's 13 ps still left on their paths, taking each
+chain's buffers smallest first (``make hold-slack-top``,
+``scripts/hold_slack.tcl``; ``runs/hold_slack_skew.txt``). Repaired once,
+after the balance, run clean_trim's placement took 2,747 hold buffers through
+global routing against 3,159.
+
+The global-route estimate still reads the top's long clock wires slow. On
+run clean_trim's global route against the extraction of its detailed route,
+the 187 clk drivers' mean arrivals at the slow corner read 29.6 ps late on
+average, 8.3 to 71.6 ps by driver, and the drivers behind the longest wires
+(the ``in_data`` leaves and the output slices, behind 195 um of M5 and M6
+wire whose 22 fF extracted is estimated at 40 fF) read the latest. Layer
+values fitted to the clock wires alone take the mean error to 1.0 ps but
+leave its spread by driver (one standard deviation 11.0 ps against 10.7 ps).
+So the balance on global routes leaves those drivers early once routed, and
+the hold repair after global routing gives the ``in_data`` inputs about
+45 ps more hold than the fast corner needs once extracted.
 
 The tile's fast view builds every arc from the late analysis, and on run
 top_fix flat timing still read -4.7 ps of FF hold on a path out of a tile

@@ -51,3 +51,14 @@ clock-windows-top:
 	    CW_TILE_LIB=$$([ $$corner = slow ] && echo $(TOP_TILE_LIB_SLOW) || echo $(TOP_TILE_LIB_FAST)) \
 	    openroad -no_init -no_splash -exit scripts/clock_windows.tcl || exit 1; \
 	done
+
+# The hold slack behind each hold buffer of the routed top, one corner a
+# session (scripts/hold_slack.tcl): a report, not a check.
+.PHONY: hold-slack-top
+hold-slack-top:
+	@for corner in slow fast; do \
+	  lib=$$(echo $$corner | tr a-z A-Z); \
+	  HS_CORNER=$$corner HS_RESULTS=$(OWN_TOP_FINAL_RESULTS) \
+	    HS_LIBS="$$($(TOP_ORFS) -s print-$${lib}_LIB_FILES | sed -n "s/^$${lib}_LIB_FILES: //p")" \
+	    openroad -no_init -no_splash -exit scripts/hold_slack.tcl || exit 1; \
+	done

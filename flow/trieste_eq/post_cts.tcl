@@ -287,9 +287,15 @@ estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper -setup
 
-# The stock bound of 20% of the instances stopped an earlier repair at
-# 3,510 buffers, when scan hops still crossed leaves.
-repair_timing_helper -hold -max_buffer_percent 40
+# Hold is not repaired here. The tree is balanced again on global routes
+# (pre_grt.tcl), which moves most leaves by one to seven delay buffers, and
+# a hold buffer placed against this tree is then often not needed: on run
+# clean_skew, which repaired hold here (2,689 buffers) and again after global
+# routing (470), 1,176 of the 3,273 hold buffers of the routed top could go
+# at the fast corner with 13 ps of hold left on their paths
+# (scripts/hold_slack.tcl). The stock repair after global routing repairs
+# hold once, on the tree as it is routed; on run clean_trim's placement it
+# put 2,747 buffers there against 3,159 before.
 
 detailed_placement
 check_placement -verbose
