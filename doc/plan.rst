@@ -359,11 +359,13 @@ global routing against 3,159.
 The global-route estimate still reads the top's long clock wires slow. On
 run clean_trim's global route against the extraction of its detailed route,
 the 187 clk drivers' mean arrivals at the slow corner read 29.6 ps late on
-average, 8.3 to 71.6 ps by driver, and the drivers behind the longest wires
-(the ``in_data`` leaves and the output slices, behind 195 um of M5 and M6
-wire whose 22 fF extracted is estimated at 40 fF) read the latest. Layer
-values fitted to the clock wires alone take the mean error to 1.0 ps but
-leave its spread by driver (one standard deviation 11.0 ps against 10.7 ps).
+average, 8.3 to 71.6 ps by driver, and the drivers at the end of the
+longest clock wires (the ``in_data`` leaves and the output slices) the most:
+they came out 515 to 534 ps extracted, the earliest of all, where the
+estimate had them at 582 to 602 ps (``make clock-estimate-top``,
+``runs/clock_estimate_trim.txt``). Layer values fitted to the clock wires
+alone take the mean error to 1.0 ps but leave its spread by driver (one
+standard deviation 11.0 ps against 10.7 ps).
 So the balance on global routes leaves those drivers early once routed, and
 the hold repair after global routing gives the ``in_data`` inputs about
 45 ps more hold than the fast corner needs once extracted.

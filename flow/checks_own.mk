@@ -62,3 +62,19 @@ hold-slack-top:
 	    HS_LIBS="$$($(TOP_ORFS) -s print-$${lib}_LIB_FILES | sed -n "s/^$${lib}_LIB_FILES: //p")" \
 	    openroad -no_init -no_splash -exit scripts/hold_slack.tcl || exit 1; \
 	done
+
+# The global-route estimate of each clock driver's arrival against the
+# extraction of the detailed route, on one layout (scripts/clock_estimate_error.tcl
+# and .py): a report, not a check. The detailed route changes no cell, so the
+# two databases hold the same tree.
+CE_GRT_ODB ?= 5_1_grt.odb
+CE_EXT_ODB ?= 5_2_route_pre_eco.odb
+CE_PREFIX ?= $(BUILD_DIR)/clock_estimate/top
+.PHONY: clock-estimate-top
+clock-estimate-top:
+	@mkdir -p $(dir $(CE_PREFIX))
+	CE_MODE=grt CE_ODB=$(CE_GRT_ODB) CE_OUT=$(abspath $(CE_PREFIX)) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_estimate_error.tcl) RUN_LOG_NAME_STEM=clock_estimate_grt
+	CE_MODE=ext CE_ODB=$(CE_EXT_ODB) CE_OUT=$(abspath $(CE_PREFIX)) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath scripts/clock_estimate_error.tcl) RUN_LOG_NAME_STEM=clock_estimate_ext
+	python3 scripts/clock_estimate_error.py $(CE_PREFIX)

@@ -60,3 +60,4 @@ clean_skew,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,26344,0.19,2396cc2,make s
 clean_skew,trieste_eq,final,0.0361,,0.0090,0,0,,14140,9.21,2396cc2,make signoff in a clean clone; top 2 h 04 min (first DRT 53 min + ECO reroute 43 min on 14 threads); ECO clock step delays clkbuf_leaf_13_clk (one BUFx4); ECO 148 cells; port-register skew 38.1 ps at SS; SIGNOFF PASS (31 checks; setup +65.4 ps hold +9.0 ps); flat timing passes; own checks 24 of 31 in the run and 26 of 31 with each corner alone (clk spread 151/118 ps; insertion 604 ps at SS)
 clean_trim,eq_tile,final,0.0231,0.00,0.0117,0,0,3509.0,26344,0.19,bc11233,make signoff in a clean clone; tile layout 67 min beside CI; the same DEF as clean_skew; own checks 23 of 23; SIGNOFF PASS (28 checks)
 clean_trim,trieste_eq,5_2_route,,,,,,,,,bc11233,make signoff in a clean clone; first DRT as clean_skew (5284/761/495/18/0; 61 min beside CI); ECO: leaf_13 buffer and one balance buffer removed and 34 clock flavour swaps (clk spread 155.2/121.3 -> 105.0/85.0 ps SS/FF on the ECO's extraction); the ECO's second detailed route stopped with a segmentation fault in pin access; no top layout; trim off from 16cc6dd
+top_hold_once,trieste_eq,5_1_grt,,,0.0146,0,,,21201,,e407a10,tree and global route from clean_trim's placement with hold repaired only after the balance on global routes; 2747 hold buffers after global route against 3159 (clean_trim); in_data 1196 against 1116; setup +13.5 ps hold +14.6 ps on the estimate; global-route stage 27 min against 14
