@@ -43,6 +43,9 @@ but the top's detailed router stopped with a segmentation fault after those step
 off from commit 16cc6dd. Off, the ECO changes the design as at 2396cc2 and only reports each
 clock's spread; this was read on run clean_skew's final database, not rebuilt through a layout,
 and the flow files differ from 2396cc2's, so `make signoff` at the head routes the top again.
+Commit e407a10 repairs the top's hold once, after the tree's balance on global routes, and
+no longer also after the tree (runs/top_hold_once.rst); run clean_hold, `make signoff` of that
+commit from a clean clone, is recorded in runs/clean_hold.rst.
 
 `signoff run --release` passes at both levels on the run's build with the release's
 configuration and pending list (runs/release_check_skew.txt). What remains open is listed
@@ -100,8 +103,8 @@ Closed:
   every bench run;
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on clean clones of
   commit 2396cc2 (about 18 minutes, beside the layout run), of 0efe933 (22 minutes, beside
-  the release check), of bc11233 and 75952f9 (beside run clean_trim), of 16cc6dd and of 6c5b1f5, whose
-  flow is the head's;
+  the release check), of bc11233 and 75952f9 (beside run clean_trim), of 16cc6dd, of 6c5b1f5 and
+  of e407a10 (beside run clean_hold);
 - sign-off of both levels from one clean `make signoff` at one commit (run clean_skew): SIGNOFF
   PASS for the tile and for the top, with scan shift, the four-state simulation and flat timing
   passing;
@@ -178,6 +181,8 @@ and Python 3 with NumPy and pytest.
 | `make views` | the hand-off views of both levels into `build/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
 | `make check-top-liberty` | the top's Liberty against flat timing at its ports, both corners |
 | `make clock-windows-top` | each clk driver's early-to-late window and middle at the routed top, one corner a session, as the own checks' spread counts them (a report, not a check) |
+| `make hold-slack-top` | the hold slack through each hold buffer of the routed top, one corner a session, and how many could go with 13 ps left (a report, not a check) |
+| `make clock-estimate-top` | each clock driver's arrival on the global-route estimate against the extraction of the first detailed route (`CE_GRT_ODB`, `CE_EXT_ODB`; a report, not a check) |
 | `openroad -exit -no_init scripts/drc_classes.tcl` | the detailed router's violation reports (`DRC_REPORTS`) sorted by place, type and layer, and 10 um bin, on a database (`DRC_DB`) |
 | `tb/macro_checks.sh OUT [NETLIST]` | the bench's twelve runs with the macro enable checks bound in (outside the sign-off) |
 
