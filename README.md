@@ -44,8 +44,13 @@ off from commit 16cc6dd. Off, the ECO changes the design as at 2396cc2 and only 
 clock's spread; this was read on run clean_skew's final database, not rebuilt through a layout,
 and the flow files differ from 2396cc2's, so `make signoff` at the head routes the top again.
 Commit e407a10 repairs the top's hold once, after the tree's balance on global routes, and
-no longer also after the tree (runs/top_hold_once.rst); run clean_hold, `make signoff` of that
-commit from a clean clone, is recorded in runs/clean_hold.rst.
+no longer also after the tree (runs/top_hold_once.rst). Run clean_hold, `make signoff` of that
+commit from a clean clone (runs/clean_hold.rst), signed off the tile again (the same DEF) and
+routed the top with 2,879 hold buffers against 3,273 and a clk spread of 148.1 / 107.9 ps
+against 150.6 / 118.5 ps, but the top's sign-off failed on one slew: a tile input
+(`g_tile[3].u_tile/win_y[16]`) at 333.9 ps against 320 ps, which the route-session ECO's
+changes and reroute had raised from 263.4 ps. The release figures therefore stay run
+clean_skew's.
 
 `signoff run --release` passes at both levels on the run's build with the release's
 configuration and pending list (runs/release_check_skew.txt). What remains open is listed
@@ -83,9 +88,9 @@ commit.
 | top setup and hold, 5% OCV | no violation | met in every mode and corner in sign-off (setup +65.4 ps, hold +9.0 ps); flow's extracted reading +36.1 ps setup, +9.0 ps hold | clean_skew |
 | port-register skew, clk | 50 ps at every corner | 38.1 ps at SS, 29.7 ps at TT, 26.8 ps at FF (50.05 ps at SS on run clean_pin) | clean_skew |
 | top layout time | within a session | 2 h 04 min from synthesis to extracted timing (first detailed route 53 min, ECO reroute 43 min, 14 threads); the whole `make signoff` 4 h 04 min | clean_skew |
-| top hold buffers | well under one per top register | **2,689** after the tree, 3,159 after global route, **3,273** routed (1.7 per register), 1,116 of them on `in_data` inputs and 1,611 behind register outputs; earlier records counted only top-level names (1,873 routed) | clean_skew, scripts/hold_buffers.tcl of the release commit |
+| top hold buffers | well under one per top register | **2,689** after the tree, 3,159 after global route, **3,273** routed (1.7 per register), 1,116 of them on `in_data` inputs and 1,611 behind register outputs; earlier records counted only top-level names (1,873 routed). Run clean_hold, whose top failed sign-off on one slew: 0 after the tree, 2,747 after global route, **2,879** routed (1.5 per register) | clean_skew, scripts/hold_buffers.tcl of the release commit; clean_hold |
 | top clock insertion, SS / FF | 600 / 420 ps (plan) | **604.3** / 417.5 ps routed, each corner alone | clean_skew, own checks of commit 1165896 |
-| top clock spread, SS / FF | 100 / 70 ps (plan) | **150.6 / 118.5** ps routed, each corner alone (what the figure holds: doc/plan.rst, Clock budgets); each tile's own early-to-late window is up to 85.3 / 55.1 ps (runs/clock_windows_skew.txt); run clean_trim's ECO read 105.0 / 85.0 ps after its trim, before its detailed route failed | clean_skew, own checks of commit 1165896; clean_trim |
+| top clock spread, SS / FF | 100 / 70 ps (plan) | **150.6 / 118.5** ps routed, each corner alone (what the figure holds: doc/plan.rst, Clock budgets); each tile's own early-to-late window is up to 85.3 / 55.1 ps (runs/clock_windows_skew.txt); run clean_trim's ECO read 105.0 / 85.0 ps after its trim, before its detailed route failed; run clean_hold, whose top failed sign-off on one slew, 148.1 / 107.9 ps (runs/clock_windows_hold.txt) | clean_skew, own checks of commit 1165896; clean_trim; clean_hold |
 | top outline goal | at most 111,870 um2 | 111,870 um2 (sign-off goals pass) | clean_skew |
 | top DRC, LVS, routing | no error | pass | clean_skew |
 | top static IR drop | 2.6% | pass in sign-off; top and tile sum 1.970% against 3% (own check) | clean_skew |
@@ -127,13 +132,25 @@ Open:
   model, so the budgets as derived leave 15 ps at each corner for the differences between the
   clock drivers, which lie 81.0 / 70.8 ps apart (doc/plan.rst, Clock budgets; `make
   clock-windows-top`). The latest register sits on a leaf that the ECO reports as late
-  (runs/clean_skew.rst);
+  (runs/clean_skew.rst). On run clean_hold, whose top failed sign-off on one slew, the spread
+  was 148.1 / 107.9 ps with the drivers 73.2 / 61.6 ps apart, and the latest late arrival
+  599.4 / 403.3 ps (runs/clock_windows_hold.txt);
 - the route-session ECO's clock trim and late-leaf step (commit bc11233): on run clean_trim
   they read the clk spread down to 105.0 / 85.0 ps on the ECO's extraction, and the detailed
   router that followed stopped with a segmentation fault in its pin access; which change it
   could not take is not known (three tile trials of the swap stopped earlier, at the
   estimator's EST-0104), and both steps are off;
-- the hold buffers, 3,273 routed (about 1.7 per top register), 1,116 of them on the `in_data`
+- the route-session ECO repairs slew before its reroute and does not read slew again after it:
+  on run clean_hold a tile input rose from 263.4 ps to 333.9 ps against 320 ps through the
+  ECO's changes and reroute, and the top's sign-off failed on it (runs/clean_hold.rst);
+- the global-route estimate reads the top's clock drivers at the end of the longest clock wires
+  up to 42 ps later, relative to the rest, than extraction does, so the balance on global routes
+  leaves them early once routed (the `in_data` leaves and the output slices); layer values fitted
+  to clock wires alone remove the mean error but not this spread (doc/plan.rst, Wire estimates
+  and repair margins; `make clock-estimate-top`, runs/clock_estimate_trim.txt);
+- the hold buffers, 3,273 routed on run clean_skew and 2,879 on run clean_hold, where hold is
+  repaired once, after the balance on global routes (about 1.5 per top register); of clean_skew's,
+  1,116 are on the `in_data`
   inputs, whose minimum budget counts from the registers' mean arrival across a deep tree, and
   1,611 behind register outputs. Of those 1,611, 763 end at another register's data input with
   only buffers and inverters between, 315 at a scan input, 295 at the capture SRAMs' write data,
@@ -142,7 +159,9 @@ Open:
   on the 1,728 within one). Earlier text said that the 1,611 were mostly scan hops, which these
   counts do not bear out. The counting
   script had matched only top-level names, so earlier records (1,873 routed on runs clean_pin
-  and clean_skew) counted about 57% of them;
+  and clean_skew) counted about 57% of them. Many are more than their paths need once routed:
+  with 13 ps of hold left, 1,176 could go at the fast corner on run clean_skew and 705 on run
+  clean_hold (`make hold-slack-top`, runs/hold_slack_skew.txt, runs/hold_slack_hold.txt);
 - the top's own Liberty reads its input arcs at an ideal edge and sets no input limit.
 
 ## Layout of the repository
