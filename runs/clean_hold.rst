@@ -86,6 +86,19 @@ other check that had finished when this record was written passed, among
 them ``slack``, ``clocks`` (port-register skew), ``lvs``, ``routing``,
 ``power``, ``ir``, ``gatesim`` and ``mutants``.
 
+Own checks
+----------
+
+``make own-checks-top`` on the run's build, run beside its sign-off with a
+work folder of its own (each corner in a session of its own): 26 of 31
+there, the five misses being the clk spread at both corners after the tree
+(123.13 / 79.52 ps, as on run clean_skew, since the tree is built the same
+way) and after routing (148.07 / 107.87 ps against 100 / 70 ps), and the
+hierarchical IR sum, which reads the top's sign-off report that did not
+exist yet. The clk insertion passes at both corners after routing:
+599.39 ps at SS against 600 ps (604.31 ps on run clean_skew) and 403.28 ps
+at FF against 420 ps. The run's own step reads the finished report.
+
 What failed or went unchecked
 -----------------------------
 

@@ -133,8 +133,8 @@ Open:
   clock drivers, which lie 81.0 / 70.8 ps apart (doc/plan.rst, Clock budgets; `make
   clock-windows-top`). The latest register sits on a leaf that the ECO reports as late
   (runs/clean_skew.rst). On run clean_hold, whose top failed sign-off on one slew, the spread
-  was 148.1 / 107.9 ps with the drivers 73.2 / 61.6 ps apart, and the latest late arrival
-  599.4 / 403.3 ps (runs/clock_windows_hold.txt);
+  was 148.1 / 107.9 ps with the drivers 73.2 / 61.6 ps apart, and the insertion 599.4 / 403.3 ps,
+  within its budget (runs/clock_windows_hold.txt, runs/clean_hold.rst);
 - the route-session ECO's clock trim and late-leaf step (commit bc11233): on run clean_trim
   they read the clk spread down to 105.0 / 85.0 ps on the ECO's extraction, and the detailed
   router that followed stopped with a segmentation fault in its pin access; which change it
