@@ -63,6 +63,7 @@ clk spread SS / FF (clock windows)         150.6 / 118.5 ps    **148.1 / 107.9**
 clk driver middles SS / FF                 81.0 / 70.8 ps      73.2 / 61.6 ps
 latest late arrival SS / FF                604.3 / 417.5 ps    599.4 / 403.3 ps
 top sign-off                               SIGNOFF PASS        FAIL: electrical
+                                           (31 checks)         (30 of 31 pass)
 =========================================  ==================  ==================
 
 Hold-buffer counts are from ``scripts/hold_buffers.tcl`` on ``4_cts.odb``,
@@ -81,10 +82,11 @@ of two loads of ``net4486`` (a BUFx3, ``place4487``, driving
 ``g_tile[2].u_tile/win_x[16]`` and that pin about 86 um away). On the
 database before the ECO, extracted again after the run, the pin read
 263.4 ps, so the ECO's changes and reroute took it over the limit; the ECO
-repairs slew before it reroutes and does not read slew again after. Every
-other check that had finished when this record was written passed, among
-them ``slack``, ``clocks`` (port-register skew), ``lvs``, ``routing``,
-``power``, ``ir``, ``gatesim`` and ``mutants``.
+repairs slew before it reroutes and does not read slew again after. The other
+30 checks passed (``SIGNOFF FAIL trieste_eq (not signed off): 30 passed;
+failed: electrical``), among them ``drc``, ``lvs``, ``routing``, ``slack``
+(setup +72.4 ps, hold +12.9 ps), ``clocks`` (port-register skew), ``power``
+(164.2 mW), ``ir``, ``gatesim``, ``mutants``, ``goals`` and ``record``.
 
 Own checks
 ----------
