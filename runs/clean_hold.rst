@@ -99,7 +99,9 @@ way) and after routing (148.07 / 107.87 ps against 100 / 70 ps), and the
 hierarchical IR sum, which reads the top's sign-off report that did not
 exist yet. The clk insertion passes at both corners after routing:
 599.39 ps at SS against 600 ps (604.31 ps on run clean_skew) and 403.28 ps
-at FF against 420 ps. The run's own step reads the finished report.
+at FF against 420 ps. The run's own step, after the sign-off, passed 27 of
+31: the IR sum passes there and the four clk spread rows fail.
+``make scan-sim-top``: 21 of 21 chains shift.
 
 What failed or went unchecked
 -----------------------------
