@@ -101,7 +101,10 @@ exist yet. The clk insertion passes at both corners after routing:
 599.39 ps at SS against 600 ps (604.31 ps on run clean_skew) and 403.28 ps
 at FF against 420 ps. The run's own step, after the sign-off, passed 27 of
 31: the IR sum passes there and the four clk spread rows fail.
-``make scan-sim-top``: 21 of 21 chains shift.
+``make scan-sim-top``: 21 of 21 chains shift. ``make flat-timing``: all four
+pass (SS func setup +59 ps, hold +30 ps; FF func hold +8 ps; shift passes at
+both corners). The run ended at 23:40 in ``signoff: 9 passed, 2 failed``
+(``top_signoff``, ``own_checks_top``), 4 h 55 min after it started.
 
 What failed or went unchecked
 -----------------------------
