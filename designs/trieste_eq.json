@@ -69,7 +69,10 @@
       "+test=reset_min +seed=9",
       "+test=reset_sweep +reset=compute +seed=10",
       "+test=reset_sweep +reset=fabric +seed=11",
-      "+test=reset_sweep +reset=both +seed=12"
+      "+test=reset_sweep +reset=both +seed=12",
+      "+test=reset_order +seed=13",
+      "+test=reset_first +seed=14",
+      "+test=reset_first +seed=15"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,7 @@ SIM_CHECKS = $(BUILD_DIR)/sim_checks
 SCAN_SIM_STAGE ?= 6_final
 SCAN_SIM_TILE_STAGE ?= $(SCAN_SIM_STAGE)
 
-.PHONY: scan-sim-tile scan-sim-top four-state
+.PHONY: scan-sim-tile scan-sim-top four-state enable-checks
 
 # SCAN SHIFT
 scan-sim-tile:
@@ -23,3 +23,7 @@ scan-sim-top:
 # FOUR-STATE RTL
 four-state:
 	$(PYTHON) scripts/four_state.py --out $(SIM_CHECKS)/four_state
+
+# MACRO ENABLE CHECKS
+enable-checks:
+	sh tb/macro_checks.sh $(SIM_CHECKS)/enable_checks

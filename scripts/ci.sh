@@ -39,12 +39,13 @@ signoff_early() {
 }
 
 # BENCH
-# The model, bench, coverage and mutants run beside the flow, each in its
-# own sign-off folder, and report through a file of their own.
+# The model, bench, coverage, mutants and the macro enable checks run beside
+# the flow, each in its own folder, and report through a file of their own.
 bench_steps() {
   step model_test python3 -m pytest -q model
   step top_bench signoff_only signoff/trieste_eq.toml lock,design,bench,coverage,mutants top_bench
   step tile_bench signoff_only signoff/eq_tile.toml lock,design,bench tile_bench
+  step enable_checks make enable-checks BUILD_DIR="$BUILD_DIR"
   echo "$passed $failed ${failures[*]}" > "$LOGS/bench_steps.result"
 }
 rm -f "$LOGS/bench_steps.result"

@@ -45,6 +45,7 @@ tile_checks() {
   step own_checks_tile make own-checks-tile BUILD_DIR="$BUILD_DIR"
   step scan_sim_tile make scan-sim-tile BUILD_DIR="$BUILD_DIR"
   step four_state make four-state BUILD_DIR="$BUILD_DIR"
+  step enable_checks make enable-checks BUILD_DIR="$BUILD_DIR"
   echo "$passed $failed ${failures[*]}" > "$LOGS/tile_checks.result"
 }
 tile_checks > "$LOGS/tile_checks.out" 2>&1 &

@@ -1543,6 +1543,148 @@ module trieste_eq_tb;
     note($sformatf("%0d resets (%s) swept over transfers", sweeps, reset_kind));
   endtask
 
+  // rst_n falls first and hresetn is held for its minimum inside it. A write or a read is presented in the first
+  // cycle after hresetn rises, with a read right behind it, and rst_n rises in the given clk cycle after the first
+  // address phase is driven. Each transfer is refused or served on its own, and nothing refused acts later.
+  task automatic reset_order_round(input bit write, input int delay);
+    logic [31:0] data;
+    logic [31:0] second_data;
+    logic [2:0] value;
+    outcome_t outcome;
+    outcome_t second_outcome;
+    realtime fall;
+    int phases;
+    value = 3'(1 + random_below(7));
+    @(negedge clk);
+    rst_n = 0;
+    reset_epoch++;
+    fall = $realtime;
+    repeat (5) @(posedge hclk);
+    fabric_reset(4);
+    phases = addr_phases;
+    fork
+      begin
+        if (write)
+          ahb_write(ADDR_MU, 32'(value), outcome, 1, 200);
+        else
+          ahb_read(ADDR_COUNTER, data, outcome, 1, 200);
+        ahb_read(ADDR_ID, second_data, second_outcome, 1, 200);
+      end
+      begin
+        wait (addr_phases != phases);
+        repeat (delay + 1) @(negedge clk);
+        if ($realtime - fall < 16 * clk_period || $realtime - fall < 8 * hclk_period)
+          fail("bench_sequence", "rst_n released before its minimum length");
+        rst_n = 1;
+        reset_epoch++;
+      end
+    join
+    if (outcome != ERROR)
+      fail("refused_in_reset", $sformatf("%s in the first cycle after hresetn, rst_n low, ended with %s (delay %0d)",
+                                         write ? "MU write" : "COUNTER read", outcome.name(), delay));
+    if (second_outcome == OKAY && second_data != ID_VALUE)
+      fail("read_own_register", $sformatf("ID read behind the %s gave 0x%08h (delay %0d)",
+                                          write ? "write" : "read", second_data, delay));
+    if (second_outcome != OKAY && second_outcome != ERROR)
+      fail("read_own_register", $sformatf("ID read ended with %s (delay %0d)", second_outcome.name(), delay));
+    wait (rst_n && hresetn && cycle_now >= HOST_START_CYCLE);
+    expect_read("refused_write_effect", ADDR_MU, 32'h0);
+    check_id();
+    expect_read("refused_write_effect", ADDR_EFFECTIVE, 32'h0);
+  endtask
+
+  task automatic test_reset_order();
+    power_on();
+    wait (cycle_now >= HOST_START_CYCLE);
+    for (int delay = 0; delay <= 20; delay++) begin
+      reset_order_round(1, delay);
+      reset_order_round(0, delay);
+      if (failures > 0)
+        return;
+    end
+    note("42 rounds of hresetn released first with a transfer in its first cycle");
+  endtask
+
+  // rst_n alone at its minimum length, then one access sampled at the n-th hclk edge after edge E+1. The slave sees
+  // the release at the second or third such edge, so an access at edge 1 or 2 ends with ERROR, one at edge 3 may
+  // end either way and a later one is served.
+  localparam int RELEASE_SEEN_EDGE = 3;
+  bit first_phases [int];
+
+  task automatic first_access_round(input bit write, input int edge_index);
+    logic [31:0] data;
+    logic [2:0] value;
+    outcome_t outcome;
+    realtime fall;
+    realtime last_edge;
+    realtime release_time;
+    string what;
+    value = 3'(1 + random_below(7));
+    what = write ? "MU write" : "ID read";
+    @(negedge clk);
+    rst_n = 0;
+    reset_epoch++;
+    fall = $realtime;
+    while ($realtime - fall < 15.5 * clk_period || $realtime - fall < 8 * hclk_period)
+      @(negedge clk);
+
+    // The master drives just after an hclk edge. rst_n rises at the next falling clk edge, so E+1 comes before the
+    // following hclk edge, which is then edge 1.
+    @(posedge hclk);
+    #(DRIVE_NS);
+    last_edge = $realtime - DRIVE_NS;
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1;
+        reset_epoch++;
+        release_time = $realtime;
+      end
+      begin
+        repeat (edge_index - 1) begin
+          @(posedge hclk);
+          #(DRIVE_NS);
+        end
+        if (write)
+          ahb_write(ADDR_MU, 32'(value), outcome, 1, 200);
+        else
+          ahb_read(ADDR_ID, data, outcome, 1, 200);
+      end
+    join
+    if (release_time + 1.5 * clk_period >= last_edge + hclk_period)
+      fail("bench_sequence", "E+1 does not come before the first hclk edge of the round");
+    first_phases[int'(10.0 * (release_time - last_edge))] = 1;
+    if (last_address_waits != 0)
+      fail("bench_sequence", "address phase was not taken at once");
+    if (edge_index < RELEASE_SEEN_EDGE && outcome != ERROR)
+      fail("first_access_after_rst_n", $sformatf("%s at hclk edge %0d after E+1 ended with %s", what, edge_index,
+                                                 outcome.name()));
+    if (edge_index > RELEASE_SEEN_EDGE && outcome != OKAY)
+      fail("first_access_after_rst_n", $sformatf("%s at hclk edge %0d after E+1 ended with %s", what, edge_index,
+                                                 outcome.name()));
+    if (!write && outcome == OKAY && data != ID_VALUE)
+      fail("first_access_after_rst_n", $sformatf("ID read at hclk edge %0d after E+1 gave 0x%08h", edge_index,
+                                                 data));
+    wait (cycle_now >= HOST_START_CYCLE);
+    if (write)
+      expect_read("first_access_after_rst_n", ADDR_MU, outcome == OKAY ? 32'(value) : 32'h0);
+    else
+      check_id();
+  endtask
+
+  task automatic test_reset_first();
+    power_on();
+    wait (cycle_now >= HOST_START_CYCLE);
+    for (int edge_index = 1; edge_index <= RELEASE_SEEN_EDGE + 3; edge_index++) begin
+      first_access_round(1, edge_index);
+      first_access_round(0, edge_index);
+      if (failures > 0)
+        return;
+    end
+    note($sformatf("accesses at hclk edges 1 to %0d after rst_n, released at %0d phases against hclk",
+                   RELEASE_SEEN_EDGE + 3, first_phases.num()));
+  endtask
+
   // MAIN
   realtime watchdog_ns = 400_000;
 
@@ -1573,6 +1715,8 @@ module trieste_eq_tb;
       "reset_fabric": test_reset_fabric();
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
+      "reset_order": test_reset_order();
+      "reset_first": test_reset_first();
       default: begin
         if (case_name == "")
           fail("plusargs", {"unknown test ", test_name});
