@@ -40,6 +40,10 @@ port       func period   use
 ``hclk``   2.5 ns        fabric: AHB-Lite slave, asynchronous to clk
 =========  ============  ===========================================
 
+The two clocks may run at any ratio, with periods no shorter than those
+above. ``hclk`` may stop while no transfer is in progress, and ``irq`` then
+holds its level.
+
 A free-running 32-bit cycle counter runs in the compute domain. Cycle *c* is
 the clock period in which the counter holds *c*. Cycle 0 is the first period
 after the compute domain leaves reset. If *E* is the first rising edge of
@@ -325,12 +329,13 @@ reach the active copy, which the datapath uses, only at a commit. A write to
 ``COMMAND`` arms a commit with the current ``APPLY`` value and the command in
 its data. A second write to ``COMMAND`` before the commit replaces the first.
 
-Let a be the cycle in which the compute domain performs the ``COMMAND``
-write. The request is late when ``(counter(a) - APPLY) mod 2^32`` lies in
-1 to 2^31-1. Otherwise it commits in the cycle A at which the counter equals
-``APPLY`` (A = a when they are equal). A late request commits at once, in
-cycle a, and sets the sticky ``LATE`` flag. The host must not schedule more
-than 2^31-1 cycles ahead.
+The compute domain performs each host access in a single cycle, which can be
+any cycle between its address phase and its response. Let a be the cycle in
+which the compute domain performs the ``COMMAND`` write. The request is late
+when ``(counter(a) - APPLY) mod 2^32`` lies in 1 to 2^31-1. Otherwise it
+commits in the cycle A at which the counter equals ``APPLY`` (A = a when they
+are equal). A late request commits at once, in cycle a, and sets the sticky
+``LATE`` flag. The host must not schedule more than 2^31-1 cycles ahead.
 
 At a commit in cycle A, every active copy takes its pending value at edge(A),
 ``EFFECTIVE`` takes counter(A), and the command's first cycle is A+1.
@@ -345,7 +350,7 @@ code  name             action from cycle A+1
 2     ``STEP``         ends a CMA_X or CMA_ALL phase at once
 3     ``STOP``         phase IDLE
 4     ``SNAPSHOT``     copies all tiles' taps into slot ``COMMAND[5:4]``
-5     ``RELOAD``       loads the startup set into the tiles, phase unchanged
+5     ``RELOAD``       runs the LOAD operation (L = 2*WPT + 4), phase unchanged
 6     ``SEED``         seeds every Y tile from its lane's X tile, phase unchanged
 7     ``ARM``          captures the next 256 valid input cycles
 8     ``SET_COUNTER``  counter(A+1) = ``COUNTER_PRESET``
@@ -382,10 +387,11 @@ the next phase is entered in the cycle after the operation's last cycle. The
 SEED phase runs the SEED operation from its first cycle and CMA_ALL is
 entered in the cycle after its last. A phase's duration is taken from the
 active ``DUR_X`` or ``DUR_ALL`` in the cycle the phase is entered. A timed
-phase moves on only in a cycle in which no operation runs, and a command
-committed in a phase's last cycle wins over the timer. ``STEP`` outside CMA_X
-and CMA_ALL does nothing. ``STEP`` committed in cycle A ends the phase at A:
-the next phase is entered in A+1.
+phase moves on only in a cycle in which no operation runs. A command that
+changes the phase or starts an operation, committed in a phase's last cycle,
+wins over the timer. Other commands leave the timer alone. ``STEP`` outside
+CMA_X and CMA_ALL does nothing. ``STEP`` committed in cycle A ends the phase
+at A: the next phase is entered in A+1.
 
 Operations
 ----------
@@ -415,10 +421,13 @@ Capture
 
 ``ARM`` committed in cycle A clears ``CAP_DONE``, sets ``CAP_BUSY``, and writes
 the next 256 input cycles at or after A+1 in which ``in_valid`` is high into
-rows 0 to 255 of the capture memories. ``CAP_BUSY`` falls, ``CAP_DONE`` rises and the capture event is raised in
-the cycle of the 256th such input (the cycle whose input it is). ``ARM`` during a capture
-restarts it at row 0. A host read of the capture memories while ``CAP_BUSY``
-is set ends with an ERROR response.
+rows 0 to 255 of the capture memories. ``CAP_BUSY`` falls, ``CAP_DONE``
+rises and the capture event is raised in the cycle of the 256th such input
+(the cycle whose input it is). ``ARM`` during a capture restarts it at row 0.
+An ``ARM`` committed in the cycle of the 256th input restarts the capture
+before that input is taken. No capture event is then raised, and
+``CAP_DONE`` stays clear. A host read of the capture memories while
+``CAP_BUSY`` is set ends with an ERROR response.
 
 A capture memory is enabled only for its own accesses. Memory m is enabled in
 every cycle that writes a captured input into the three memories, and in
@@ -436,7 +445,9 @@ zero-wait OKAY. Every served access crosses to the compute domain by a
 request and acknowledge handshake and inserts wait states until it returns.
 An ERROR response takes two cycles, with ``hreadyout`` low and then high and
 ``hresp`` high in both. Unmapped addresses and writes to the capture memories
-end with ERROR. Writes to read-only registers are ignored with OKAY.
+end with ERROR. A size or alignment error is answered without wait states.
+Any other ERROR may follow any number of wait states. Writes to read-only
+registers are ignored with OKAY.
 
 Register map (byte addresses):
 
@@ -469,19 +480,23 @@ address     name                access  contents
 ==========  ==================  ======  ===========================================
 
 Reading a shadow register returns its pending value. Unused bits read as
-zero. Every register resets to zero. A read of ``COMMAND`` returns zero. ``IRQ_STATUS`` bits are set by their events and cleared by writing
-1. Bit 0 is set in the last cycle of every operation, including those that
-the phase sequence runs. ``STATUS`` bit ``CAP_DONE`` is separate from
-``IRQ_STATUS`` bit 3 and is cleared only by ``ARM`` or a reset. The commit
-armed bit is high from the cycle the ``COMMAND`` write is performed through
-the commit cycle. ``SET_COUNTER`` uses ``COUNTER_PRESET`` as it stands at the
-commit. Addresses 0x2800 to 0x3FFF and from 0x5800 up are unmapped. ``irq`` is high while any enabled ``IRQ_STATUS`` bit is set, delayed by
-the crossing to ``hclk``.
+zero and are ignored on a write. Every register resets to zero. A read of
+``COMMAND`` returns zero. ``IRQ_STATUS`` bits are set by their events and
+cleared by writing 1. Bit 0 is set in the last cycle of every operation,
+including those that the phase sequence runs. ``STATUS`` bit ``CAP_DONE`` is
+separate from ``IRQ_STATUS`` bit 3 and is cleared only by ``ARM`` or a reset.
+The commit armed bit is high from the cycle the ``COMMAND`` write is
+performed through the commit cycle. ``SET_COUNTER`` uses ``COUNTER_PRESET``
+as it stands at the commit. Addresses 0x2800 to 0x3FFF and from 0x5800 up are
+unmapped. ``irq`` is high while any enabled ``IRQ_STATUS`` bit is set. It
+changes at the second or third ``hclk`` edge after the ``clk`` edge that
+follows the change of ``IRQ_STATUS`` or ``IRQ_ENABLE``.
 
 The coefficient memory is 64 bits wide and has no write mask. A write of the
 low half stores it in a staging register. A write of the high half writes the
 high half with the staged low half to the word. Each read reads the word and
-returns the half addressed. The host must write the low half first.
+returns the half addressed. The host must write the low half first. The
+staging register has no reset and keeps its value through either reset.
 
 Where requests meet
 -------------------
@@ -506,29 +521,41 @@ edges. If F is the first rising edge that samples ``rst_n`` low, the compute
 registers take their reset values at edge F+2. The release is counted the
 same way from edge E (see Clocks and cycle numbering). In ``test_mode`` the
 synchronizer is bypassed and ``rst_n`` acts at the edge that samples it, so
-cycle 0 then ends at edge E. ``hresetn`` resets the fabric domain. It is synchronous to
-``hclk`` and used directly.
+cycle 0 then ends at edge E. ``hresetn`` resets the fabric domain. It is
+synchronous to ``hclk`` and used directly.
 
 Minimum lengths: ``rst_n`` low for at least 16 ``clk`` cycles and at least 8
 ``hclk`` cycles. ``hresetn`` low for at least 4 ``hclk`` cycles and 8 ``clk``
-cycles. Both clocks must run during either reset.
+cycles. A reset may be asserted again at any time after its release. Both
+clocks must run during either reset.
 
 A compute reset alone clears every compute control register: phase IDLE,
 taps zero, shadow and active registers, counter, flags, capture state, the
 input history and every valid bit. ``out_valid`` and ``out_data`` are zero
-from edge F+2 until the first output of the new cycle 0 arrives. The reset reaches the tiles through the distribution
-register and the tile's input register, so a tile enters and leaves reset two
-cycles after the top and first runs in cycle 2. The memories keep their contents. An AHB access
-that needs the compute domain while it is in reset, or that is waiting when
-it enters reset, ends with ERROR. A write that reached the compute domain
-before its reset may or may not be performed.
+from edge F+2 until the first output of the new cycle 0 arrives. The reset
+reaches the tiles through the distribution register and the tile's input
+register, so a tile enters and leaves reset two cycles after the top and
+first runs in cycle 2. The memories keep their contents. The captured inputs
+of the last four input cycles before edge F+2, and a snapshot word due at
+that edge, may or may not be written.
+
+An AHB access that needs the compute domain while it is in reset, or that is
+waiting when it enters reset, ends with ERROR. An access performed before
+edge F+2 may still end OKAY. A write that reached the compute domain before
+its reset may or may not be performed. The slave sees the compute domain
+leave reset at the second or third ``hclk`` edge after edge E+1. An access
+sampled at or before that edge ends with ERROR, and one sampled later is
+served.
 
 A fabric reset alone clears the AHB slave, its handshake and ``irq``
 (``irq`` returns once the compute side's level crosses again). An access in
-progress is abandoned. A write whose request already reached the compute
-domain is performed. The compute domain carries on unchanged. The host must
-not start a transfer while ``hresetn`` is low, and the slave accepts one in
-the first cycle after it rises.
+progress is abandoned. A write abandoned by ``hresetn`` may or may not be
+performed. If it is, it is performed within one ``hclk`` and six ``clk``
+cycles of the ``hclk`` edge that samples ``hresetn`` low, or, on the
+coefficient memory, in the first free cycle after the running operation. The
+compute domain carries on unchanged. The host must not start a transfer
+while ``hresetn`` is low, and the slave accepts one in the first cycle after
+it rises.
 
 The crossing registers that hold the address, write data and read data have
 no reset, and their load enable is forced low while their own domain is in

@@ -79,7 +79,10 @@ workload          0.24 to 0.08       0.21 to 0.08
 At ``TAPS`` = 5 the same channels reached 0.09 and 0.06 for QPSK and 16QAM.
 The QPSK case's channel has more intersymbol interference than three taps
 can remove, so its residual dispersion stays at 0.3. This is a property of
-the test channel and is listed as a limitation of the shorter filter.
+the test channel and is listed as a limitation of the shorter filter. From a
+startup set of one real centre tap, CMA can leave an output on an equal
+mixture of the two polarizations when the channel mixes them equally with a
+nearly real phase (a rotation near 45 degrees), a stationary point of CMA.
 
 Tile pipeline
 -------------
