@@ -69,10 +69,7 @@
       "+test=reset_min +seed=9",
       "+test=reset_sweep +reset=compute +seed=10",
       "+test=reset_sweep +reset=fabric +seed=11",
-      "+test=reset_sweep +reset=both +seed=12",
-      "+test=reset_order +seed=13",
-      "+test=reset_first +seed=14",
-      "+test=reset_first +seed=15"
+      "+test=reset_sweep +reset=both +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,5 +25,10 @@ four-state:
 	$(PYTHON) scripts/four_state.py --out $(SIM_CHECKS)/four_state
 
 # MACRO ENABLE CHECKS
+# On the RTL by default. A netlist and plusargs, such as the sign-off's mutant
+# netlist with +signoff_mutant=N, run the same step on a changed design.
+ENABLE_CHECKS_NETLIST ?=
+ENABLE_CHECKS_ARGS ?=
+
 enable-checks:
-	sh tb/macro_checks.sh $(SIM_CHECKS)/enable_checks
+	sh tb/macro_checks.sh $(SIM_CHECKS)/enable_checks $(ENABLE_CHECKS_NETLIST) $(ENABLE_CHECKS_ARGS)

@@ -1276,6 +1276,7 @@ module trieste_eq_tb;
                                       readback, kept[index]));
     end
     check_id();
+    reset_first_sweep();
   endtask
 
   // hresetn alone while a case runs
@@ -1360,6 +1361,8 @@ module trieste_eq_tb;
       end
     end
     check_id();
+    reset_order_sweep();
+    reset_first_sweep();
   endtask
 
   // A reset asserted in every cycle of a crossing transfer
@@ -1554,6 +1557,7 @@ module trieste_eq_tb;
     outcome_t second_outcome;
     realtime fall;
     int phases;
+    string what;
     value = 3'(1 + random_below(7));
     @(negedge clk);
     rst_n = 0;
@@ -1579,12 +1583,16 @@ module trieste_eq_tb;
         reset_epoch++;
       end
     join
+    if (write)
+      what = "MU write";
+    else
+      what = "COUNTER read";
     if (outcome != ERROR)
       fail("refused_in_reset", $sformatf("%s in the first cycle after hresetn, rst_n low, ended with %s (delay %0d)",
-                                         write ? "MU write" : "COUNTER read", outcome.name(), delay));
+                                         what, outcome.name(), delay));
     if (second_outcome == OKAY && second_data != ID_VALUE)
-      fail("read_own_register", $sformatf("ID read behind the %s gave 0x%08h (delay %0d)",
-                                          write ? "write" : "read", second_data, delay));
+      fail("read_own_register", $sformatf("ID read behind the %s gave 0x%08h (delay %0d)", what, second_data,
+                                          delay));
     if (second_outcome != OKAY && second_outcome != ERROR)
       fail("read_own_register", $sformatf("ID read ended with %s (delay %0d)", second_outcome.name(), delay));
     wait (rst_n && hresetn && cycle_now >= HOST_START_CYCLE);
@@ -1593,9 +1601,9 @@ module trieste_eq_tb;
     expect_read("refused_write_effect", ADDR_EFFECTIVE, 32'h0);
   endtask
 
-  task automatic test_reset_order();
-    power_on();
-    wait (cycle_now >= HOST_START_CYCLE);
+  task automatic reset_order_sweep();
+    traffic = TRAFFIC_IDLE;
+    wait (rst_n && hresetn && cycle_now >= HOST_START_CYCLE);
     for (int delay = 0; delay <= 20; delay++) begin
       reset_order_round(1, delay);
       reset_order_round(0, delay);
@@ -1620,7 +1628,10 @@ module trieste_eq_tb;
     realtime release_time;
     string what;
     value = 3'(1 + random_below(7));
-    what = write ? "MU write" : "ID read";
+    if (write)
+      what = "MU write";
+    else
+      what = "ID read";
     @(negedge clk);
     rst_n = 0;
     reset_epoch++;
@@ -1628,11 +1639,10 @@ module trieste_eq_tb;
     while ($realtime - fall < 15.5 * clk_period || $realtime - fall < 8 * hclk_period)
       @(negedge clk);
 
-    // The master drives just after an hclk edge. rst_n rises at the next falling clk edge, so E+1 comes before the
-    // following hclk edge, which is then edge 1.
+    // rst_n rises at the first falling clk edge after an hclk edge, so E+1 comes before the next hclk edge, which
+    // is then edge 1. The master drives just after an hclk edge.
     @(posedge hclk);
-    #(DRIVE_NS);
-    last_edge = $realtime - DRIVE_NS;
+    last_edge = $realtime;
     fork
       begin
         @(negedge clk);
@@ -1641,6 +1651,7 @@ module trieste_eq_tb;
         release_time = $realtime;
       end
       begin
+        #(DRIVE_NS);
         repeat (edge_index - 1) begin
           @(posedge hclk);
           #(DRIVE_NS);
@@ -1672,9 +1683,9 @@ module trieste_eq_tb;
       check_id();
   endtask
 
-  task automatic test_reset_first();
-    power_on();
-    wait (cycle_now >= HOST_START_CYCLE);
+  task automatic reset_first_sweep();
+    traffic = TRAFFIC_IDLE;
+    wait (rst_n && hresetn && cycle_now >= HOST_START_CYCLE);
     for (int edge_index = 1; edge_index <= RELEASE_SEEN_EDGE + 3; edge_index++) begin
       first_access_round(1, edge_index);
       first_access_round(0, edge_index);
@@ -1715,8 +1726,6 @@ module trieste_eq_tb;
       "reset_fabric": test_reset_fabric();
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
-      "reset_order": test_reset_order();
-      "reset_first": test_reset_first();
       default: begin
         if (case_name == "")
           fail("plusargs", {"unknown test ", test_name});
