@@ -661,9 +661,13 @@ Some points about the views:
 The figures in these notes were read from the routed databases and the
 sign-off records, not from the files under ``build/views/``. In run
 clean_skew, ``make views`` found the notch of the top's abstract free on every
-layer with the 129 output pins on its edges, and ``make check-top-liberty``
-found the top's slow and fast Liberty views within 15.7 ps (setup) and
-41.4 ps (hold) of flat timing at the ports.
+layer with the 129 output pins on its edges. ``make check-top-liberty``
+found the inputs of the top's slow and fast Liberty views within the file's
+rounding of flat timing, but the outputs optimistic: the model's slack
+exceeds the flat slack by up to 15.7 ps for setup (``out_data``) and 41.4 ps
+for hold (``hresp``), because each output arc holds only the latest
+clock-to-output and leaves out the port wire. Hold across the top's outputs
+must therefore be timed on the netlist and SPEF.
 
 Estimates and open checks
 -------------------------

@@ -94,7 +94,7 @@ commit.
 | throughput | 8,000 symbols per 1,000 cycles | 8,000 | bench run workload |
 | RTL against the model | bit-exact | all 12 bench runs pass | sign-off bench |
 | coverage | 90% lines and branches | passes | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors fail the enable checks outside the sign-off (tb/macro_checks.sh) | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors fail the macro enable checks, which CI and `make signoff` run (`make enable-checks`, runs/enable_checks_mutants.txt) | sign-off mutants |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks: drc, lvs, equivalence, gate-level runs, slack, clocks, electrical, power, IR, mutants, levels, goals and record among them); again on run clean_eco2 at commit 1c5245b (31 checks, setup +73.0 ps, hold +7.8 ps) | clean_skew, runs/signoff_trieste_eq_skew.txt; clean_eco2, runs/signoff_trieste_eq_eco2.txt |
 | top setup and hold, 5% OCV | no violation | met in every mode and corner in sign-off (setup +65.4 ps, hold +9.0 ps); flow's extracted reading +36.1 ps setup, +9.0 ps hold | clean_skew |
 | port-register skew, clk | 50 ps at every corner | 38.1 ps at SS, 29.7 ps at TT, 26.8 ps at FF (50.05 ps at SS on run clean_pin) | clean_skew |
@@ -131,8 +131,16 @@ Closed:
   corners loaded they had read the top's fast clk insertion and spread about 50 and 60 ps high;
 - slews into the tiles' pins: the tile's views carry the standard cells' 320 ps limit on each
   data input and read their setup arcs at that edge (doc/plan.rst, Tile input pins);
-- the three surviving mutants of the sign-off's draw fail the enable checks that run outside
-  the sign-off (tb/macro_checks.sh, tb/README.rst);
+- the three surviving mutants of the sign-off's draw fail the macro enable checks, which CI
+  and `make signoff` run on the RTL (`make enable-checks`; with the sign-off's mutant netlist
+  each of the three fails the step, runs/enable_checks_mutants.txt; tb/README.rst);
+- a transfer presented in the first cycle after `hresetn` rises, while `rst_n` is still low,
+  is refused and never acts: the fabric copy of the compute reset state had been reset by
+  `hresetn` to "running", so the slave raised a request that the compute domain performed
+  once it left reset (a refused write took effect, and a refused read's response answered the
+  next read). From commit 3bc9034 that synchronizer has no reset. Bench runs reset_min and
+  reset_compute test this order of resets and the accesses at each `hclk` edge after `rst_n`
+  (tb/README.rst); reset_min fails on the RTL before the mend;
 - the hand-off views (`make views`) and the integration notes (doc/integration.rst), on run
   clean_skew; release 1.0.
 
@@ -188,7 +196,12 @@ Open:
   and clean_skew) counted about 57% of them. Many are more than their paths need once routed:
   with 13 ps of hold left, 1,176 could go at the fast corner on run clean_skew and 705 on run
   clean_hold (`make hold-slack-top`, runs/hold_slack_skew.txt, runs/hold_slack_hold.txt);
-- the top's own Liberty reads its input arcs at an ideal edge and sets no input limit.
+- the top's own Liberty reads its input arcs at an ideal edge and sets no input limit;
+- the layouts in runs/ predate the crossing mend of commit 3bc9034, which changes the top's
+  RTL; the top has not yet been signed off from the mended RTL;
+- the top's Liberty views keep only the latest clock-to-output and leave out the port wire, so
+  they are optimistic at the outputs (on run clean_skew by up to 15.7 ps for setup and 41.4 ps
+  for hold, `hresp`); hold across the top's outputs must be timed on the netlist and SPEF.
 
 ## Layout of the repository
 
@@ -215,14 +228,14 @@ and Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: model tests, the bench at both levels with coverage and mutants (beside the flow), the tile through placement with its early sign-off and floorplan check, the top's synthesis, its early sign-off on the synthesized netlist and the floorplan check on its floorplan (scan chains left out, since they are stitched later); ends with `ci: N passed, N failed` |
+| `make test` | the CI test command: model tests, the bench at both levels with coverage and mutants and the macro enable checks (beside the flow), the tile through placement with its early sign-off and floorplan check, the top's synthesis, its early sign-off on the synthesized netlist and the floorplan check on its floorplan (scan chains left out, since they are stitched later); ends with `ci: N passed, N failed` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make tile`, `make tile-views` | the tile through placement, to GDS, and its abstract and Liberty views |
 | `make top-place`, `make top` | the top through placement, and to GDS with the ECO in the detailed route's session, then its extracted timing at both corners (`final_timing.tcl`) |
 | `make own-checks-tile`, `make own-checks-top` | SLVT share, utilization, cells, register displacement, clock latency and skew, the hierarchical IR sum |
 | `make scan-sim-tile`, `make scan-sim-top`, `make four-state` | scan shift through every chain, and the four-state RTL simulation |
 | `make flat-timing` | flat timing of both levels in OpenSTA, SS and FF, func and shift |
-| `make signoff` | both levels from a clean checkout to GDS on 14 layout threads (`SIGNOFF_THREADS`), the full sign-off of each and every own check, the tile's beside the top's layout; ends with the flow's stage times and `signoff: N passed, N failed` |
+| `make signoff` | both levels from a clean checkout to GDS on 14 layout threads (`SIGNOFF_THREADS`), the full sign-off of each and every own check and the macro enable checks, the tile's beside the top's layout; ends with the flow's stage times and `signoff: N passed, N failed` |
 | `make views` | the hand-off views of both levels into `build/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
 | `make check-top-liberty` | the top's Liberty against flat timing at its ports, both corners |
 | `make clock-windows-top` | each clk driver's early-to-late window and middle at the routed top, one corner a session, as the own checks' spread counts them (a report, not a check) |
@@ -231,6 +244,6 @@ and Python 3 with NumPy and pytest.
 | `make clock-coupling-top` | the global-route estimate of the top's clk tree against extraction, stage net by stage net, and with the extraction's clock nets moved toward the estimate one property at a time (`CC_GRT_ODB`, `CC_EXT_ODB`; a report, not a check) |
 | `make clock-estimate-top` | each clock driver's arrival on the global-route estimate against the extraction of the first detailed route (`CE_GRT_ODB`, `CE_EXT_ODB`; a report, not a check) |
 | `openroad -exit -no_init scripts/drc_classes.tcl` | the detailed router's violation reports (`DRC_REPORTS`) sorted by place, type and layer, and 10 um bin, on a database (`DRC_DB`) |
-| `tb/macro_checks.sh OUT [NETLIST]` | the bench's twelve runs with the macro enable checks bound in (outside the sign-off) |
+| `make enable-checks` | the bench's twelve runs with the macro enable checks bound in (tb/macro_checks.sh), on the RTL or on `ENABLE_CHECKS_NETLIST` with `ENABLE_CHECKS_ARGS` |
 
 `build/` holds every generated file. It may be a link to a cache folder.
