@@ -134,13 +134,10 @@ Closed:
 - the three surviving mutants of the sign-off's draw fail the macro enable checks, which CI
   and `make signoff` run on the RTL (`make enable-checks`; with the sign-off's mutant netlist
   each of the three fails the step, runs/enable_checks_mutants.txt; tb/README.rst);
-- a transfer presented in the first cycle after `hresetn` rises, while `rst_n` is still low,
-  is refused and never acts: the fabric copy of the compute reset state had been reset by
-  `hresetn` to "running", so the slave raised a request that the compute domain performed
-  once it left reset (a refused write took effect, and a refused read's response answered the
-  next read). From commit 3bc9034 that synchronizer has no reset. Bench runs reset_min and
-  reset_compute test this order of resets and the accesses at each `hclk` edge after `rst_n`
-  (tb/README.rst); reset_min fails on the RTL before the mend;
+- a transfer presented in the first cycle after `hresetn` rises while `rst_n` is still low is
+  refused and never acts, from commit 3bc9034 (the fabric's synchronizer of the compute reset
+  state has no reset). Bench runs reset_min and reset_compute test this order of resets and an
+  access at each `hclk` edge after `rst_n` (tb/README.rst);
 - the hand-off views (`make views`) and the integration notes (doc/integration.rst), on run
   clean_skew; release 1.0.
 
