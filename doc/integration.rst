@@ -628,7 +628,7 @@ of run clean_skew.
    * - Liberty
      - ``eq_tile_slow.lib``, ``eq_tile_typical.lib``, ``eq_tile_fast.lib``
      - ``trieste_eq_slow.lib``, ``trieste_eq_typical.lib``,
-       ``trieste_eq_fast.lib``
+       ``trieste_eq_fast.lib``, each with its ``_min.lib``
      - one timing session per corner
    * - SDC
      - ``eq_tile_func.sdc``, ``eq_tile_shift.sdc``
@@ -651,6 +651,16 @@ Some points about the views:
 
 - The SPEF serves all three corners, because one set of RC rules serves the slow
   and the fast corner.
+- Each corner's Liberty of the top is a min/max pair. ``trieste_eq_<corner>.lib``
+  carries each clocked output's latest clock-to-output and serves max (setup)
+  analysis, and ``trieste_eq_<corner>_min.lib`` carries the earliest and serves
+  min (hold) analysis (OpenSTA: ``read_liberty -max`` and ``-min``). Both hold
+  the same input checks. The clock-to-output arcs are timed at the port through
+  the routed port wire, without derate, at each load of the table's axis. The
+  axis is the output's total load, which includes the pin's own wire
+  capacitance given as the pin's ``capacitance``. At the axis loads, which
+  include the constraints' 10 fF, the pair equals flat timing. Between them
+  the tables interpolate linearly.
 - The SDC files are the mode's constraints (``constraints/eq_tile.sdc`` or
   ``constraints/trieste_eq.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or
   ``shift``) as the timer writes them out, port drivers included.
@@ -661,13 +671,15 @@ Some points about the views:
 The figures in these notes were read from the routed databases and the
 sign-off records, not from the files under ``build/views/``. In run
 clean_skew, ``make views`` found the notch of the top's abstract free on every
-layer with the 129 output pins on its edges. ``make check-top-liberty``
-found the inputs of the top's slow and fast Liberty views within the file's
-rounding of flat timing, but the outputs optimistic: the model's slack
-exceeds the flat slack by up to 15.7 ps for setup (``out_data``) and 41.4 ps
-for hold (``hresp``), because each output arc holds only the latest
-clock-to-output and leaves out the port wire. Hold across the top's outputs
-must therefore be timed on the netlist and SPEF.
+layer with the 129 output pins on its edges.
+
+In run clean_reset, ``make check-top-liberty`` found the top's slow and fast
+Liberty pairs equal to flat timing at every port, within 0.001 ps for setup
+and hold at 10 fF. At 30 fF, between axis loads, the interpolated slow
+tables came within 0.77 ps of flat timing on the optimistic side and
+0.81 ps on the pessimistic side. A chip that loads the outputs with other
+than an axis load should keep 1 ps of margin at the outputs or time them on
+the netlist and SPEF.
 
 Estimates and open checks
 -------------------------

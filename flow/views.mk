@@ -14,7 +14,7 @@ VIEWS_THREADS ?= 2
 VIEWS_TILE_FILES = $(addprefix $(VIEWS_TILE)/eq_tile,.gds .v .spef .lef _slow.lib _typical.lib _fast.lib \
   _func.sdc _shift.sdc)
 VIEWS_TOP_FILES = $(addprefix $(VIEWS_TOP)/trieste_eq,.gds .v .spef .lef _slow.lib _typical.lib _fast.lib \
-  _func.sdc _shift.sdc)
+  _slow_min.lib _typical_min.lib _fast_min.lib _func.sdc _shift.sdc)
 
 .PHONY: views-tile views-top check-top-liberty
 views: views-tile views-top
@@ -78,11 +78,17 @@ $(addprefix $(VIEWS_TOP)/trieste_eq.,gds v spef): $(VIEWS_TOP)/trieste_eq.%: $(T
 	@mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.$* $@
 
-$(VIEWS_TOP)/trieste_eq_slow.lib $(VIEWS_TOP)/trieste_eq.lef &: $(VIEWS_STAMPS)/trieste_eq
-	$(call view_session,$(VIEWS_TOP_RUN),flow/trieste_eq/views.tcl,slow,trieste_eq/slow,trieste_eq_slow.lib trieste_eq.lef)
+# Each corner's Liberty is a pair: the file for max analysis and the _min
+# file for min analysis.
+$(VIEWS_TOP)/trieste_eq_slow.lib $(VIEWS_TOP)/trieste_eq_slow_min.lib $(VIEWS_TOP)/trieste_eq.lef &: \
+  $(VIEWS_STAMPS)/trieste_eq
+	$(call view_session,$(VIEWS_TOP_RUN),flow/trieste_eq/views.tcl,slow,trieste_eq/slow,trieste_eq_slow.lib trieste_eq_slow_min.lib trieste_eq.lef)
 
-$(VIEWS_TOP)/trieste_eq_typical.lib $(VIEWS_TOP)/trieste_eq_fast.lib: $(VIEWS_TOP)/trieste_eq_%.lib: $(VIEWS_STAMPS)/trieste_eq
-	$(call view_session,$(VIEWS_TOP_RUN),flow/trieste_eq/views.tcl,$*,trieste_eq/$*,trieste_eq_$*.lib)
+$(VIEWS_TOP)/trieste_eq_typical.lib $(VIEWS_TOP)/trieste_eq_typical_min.lib &: $(VIEWS_STAMPS)/trieste_eq
+	$(call view_session,$(VIEWS_TOP_RUN),flow/trieste_eq/views.tcl,typical,trieste_eq/typical,trieste_eq_typical.lib trieste_eq_typical_min.lib)
+
+$(VIEWS_TOP)/trieste_eq_fast.lib $(VIEWS_TOP)/trieste_eq_fast_min.lib &: $(VIEWS_STAMPS)/trieste_eq
+	$(call view_session,$(VIEWS_TOP_RUN),flow/trieste_eq/views.tcl,fast,trieste_eq/fast,trieste_eq_fast.lib trieste_eq_fast_min.lib)
 
 $(VIEWS_TOP)/trieste_eq_func.sdc $(VIEWS_TOP)/trieste_eq_shift.sdc: $(VIEWS_TOP)/trieste_eq_%.sdc: $(VIEWS_STAMPS)/trieste_eq
 	$(call view_session,$(VIEWS_TOP_RUN),flow/trieste_eq/views.tcl,slow fast,trieste_eq/$*,trieste_eq_$*.sdc,VIEWS_MODE=$*)
@@ -94,11 +100,14 @@ $(VIEWS_TOP)/trieste_eq_func.sdc $(VIEWS_TOP)/trieste_eq_shift.sdc: $(VIEWS_TOP)
 CHECK_TOP_WORK ?= $(VIEWS_WORK)/check_top_liberty
 CHECK_TOP_LIBERTY_SLOW ?= $(VIEWS_TOP)/trieste_eq_slow.lib
 CHECK_TOP_LIBERTY_FAST ?= $(VIEWS_TOP)/trieste_eq_fast.lib
+CHECK_TOP_LIBERTY_SLOW_MIN ?= $(VIEWS_TOP)/trieste_eq_slow_min.lib
+CHECK_TOP_LIBERTY_FAST_MIN ?= $(VIEWS_TOP)/trieste_eq_fast_min.lib
 CHECK_TOP_TIMEOUT ?= 1800
 
 views_libs = $$($(TOP_ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
 
-check-top-liberty: $(CHECK_TOP_LIBERTY_SLOW) $(CHECK_TOP_LIBERTY_FAST)
+check-top-liberty: $(CHECK_TOP_LIBERTY_SLOW) $(CHECK_TOP_LIBERTY_FAST) $(CHECK_TOP_LIBERTY_SLOW_MIN) \
+  $(CHECK_TOP_LIBERTY_FAST_MIN)
 	@rm -rf $(CHECK_TOP_WORK); mkdir -p $(CHECK_TOP_WORK)/slow $(CHECK_TOP_WORK)/fast
 	@libs_slow="$(call views_libs,SLOW_LIB_FILES)"; libs_fast="$(call views_libs,FAST_LIB_FILES)"; \
 	for corner in slow fast; do \
@@ -110,8 +119,10 @@ check-top-liberty: $(CHECK_TOP_LIBERTY_SLOW) $(CHECK_TOP_LIBERTY_FAST)
 	done; \
 	wait; \
 	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then liberty=$(CHECK_TOP_LIBERTY_SLOW); else liberty=$(CHECK_TOP_LIBERTY_FAST); fi; \
+	  if [ $$corner = slow ]; then liberty=$(CHECK_TOP_LIBERTY_SLOW); minimum=$(CHECK_TOP_LIBERTY_SLOW_MIN); \
+	  else liberty=$(CHECK_TOP_LIBERTY_FAST); minimum=$(CHECK_TOP_LIBERTY_FAST_MIN); fi; \
 	  CHECK_STEP=model CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_TOP_WORK)/$$corner CHECK_TOP_LIBERTY=$$liberty \
+	    CHECK_TOP_LIBERTY_MIN=$$minimum \
 	    timeout $(CHECK_TOP_TIMEOUT) $(STA) -no_init -no_splash -exit scripts/check_top_liberty.tcl \
 	    > $(CHECK_TOP_WORK)/$$corner/model.log 2>&1; \
 	  echo $$? > $(CHECK_TOP_WORK)/$$corner/model.status; \

@@ -15,17 +15,12 @@ file mkdir $out_dir
 set flat_file $out_dir/flat.txt
 
 # ACCEPTED DIFFERENCES
-# The model takes each input's margins from the flat search itself, so input
-# figures must agree to within the rounding of the file. At an output the
-# model moves only the driver along its load axis and leaves out the delay
-# of the context's load through the port wire: 18 ps on out_data[77] at the
-# fast corner, whose pin lies 17 ps of wire from its buffer. The model also
-# keeps only the latest clock-to-output, so a hold check against it sees
-# the latest arrival. At the slow corner the earliest arrival comes up to
-# 24 ps sooner on the equalized outputs, and 48 ps sooner on hresp, whose
-# earliest path starts from another register. A block that takes these
-# outputs must keep that much hold margin or time hold on the flat netlist.
-set limits {input 1.0 output_max 20.0 output_min 50.0}
+# The model is a pair of files, the latest arrivals for max analysis and the
+# earliest for min analysis, each timed at the ports, so its slack may exceed
+# the flat slack by no more than the rounding of the file. It may fall short
+# of it by a little, where the model's axis steps round a port's figure.
+set rounding 0.01
+set pessimism 1.0
 
 # Every port of these groups is compared. rst_n and the scan ports are
 # left out: the flow's constraints that the Liberty is written with bound
@@ -73,11 +68,11 @@ if {$step ni {flat model} || $corner ni {slow fast}} {
 }
 
 # Liberty reader warnings on the kit's own files are left to its log.
-proc read_libraries {libraries} {
+proc read_libraries {libraries {analysis ""}} {
   foreach library $libraries {
     require_file Liberty $library
     sta::redirect_file_append_begin $::out_dir/$::step.liberty.log
-    set failed [catch {read_liberty $library} message]
+    set failed [catch {read_liberty {*}$analysis $library} message]
     sta::redirect_file_end
     if {$failed} {
       give_up "[file tail $library]: $message"
@@ -183,62 +178,66 @@ if {$step eq "flat"} {
 
 # LIBERTY TEXT
 # Every clk output must have a clock-to-output arc from clk, and every clk
-# input a setup and a hold check to clk, as read in the file itself.
+# input a setup and a hold check to clk, as read in each file of the pair.
 set library_file [setting CHECK_TOP_LIBERTY]
+set min_library_file [setting CHECK_TOP_LIBERTY_MIN]
 require_file "Liberty of the top" $library_file
-set arcs {}
-set pin ""
-set related ""
-set file [open $library_file]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] || [regexp {^\s*timing\s*\(\s*\)} $line]} {
-    set related ""
-  }
-  regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
-  if {[regexp {^\s*timing_type\s*:\s*"?([^";]+)"?\s*;} $line -> type] && $pin ne ""} {
-    dict lappend arcs $pin "$related $type"
-  }
-}
-close $file
-set arc_problems 0
-set arc_count 0
-foreach {group clock direction patterns} $groups {
-  if {$clock ne "clk"} {
-    continue
-  }
-  set wanted [expr {$direction eq "output" ? {{clk rising_edge}} : {{clk setup_rising} {clk hold_rising}}}]
-  foreach pattern $patterns {
-    set base [string map {{[*]} {}} $pattern]
-    set names [lsearch -all -inline -regexp [dict keys $arcs] "^${base}(\\\[\\d+\\\])?\$"]
-    if {[llength $names] == 0} {
-      incr arc_problems
-      problem "no arcs of $pattern in [file tail $library_file]"
+require_file "min Liberty of the top" $min_library_file
+foreach text_file [list $library_file $min_library_file] {
+  set arcs {}
+  set pin ""
+  set related ""
+  set file [open $text_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] || [regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set related ""
     }
-    foreach name $names {
-      foreach arc $wanted {
-        if {$arc ni [dict get $arcs $name]} {
-          incr arc_problems
-          problem "$name has no $arc arc in [file tail $library_file]"
-        } else {
-          incr arc_count
+    regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
+    if {[regexp {^\s*timing_type\s*:\s*"?([^";]+)"?\s*;} $line -> type] && $pin ne ""} {
+      dict lappend arcs $pin "$related $type"
+    }
+  }
+  close $file
+  set arc_problems 0
+  set arc_count 0
+  foreach {group clock direction patterns} $groups {
+    if {$clock ne "clk"} {
+      continue
+    }
+    set wanted [expr {$direction eq "output" ? {{clk rising_edge}} : {{clk setup_rising} {clk hold_rising}}}]
+    foreach pattern $patterns {
+      set base [string map {{[*]} {}} $pattern]
+      set names [lsearch -all -inline -regexp [dict keys $arcs] "^${base}(\\\[\\d+\\\])?\$"]
+      if {[llength $names] == 0} {
+        incr arc_problems
+        problem "no arcs of $pattern in [file tail $text_file]"
+      }
+      foreach name $names {
+        foreach arc $wanted {
+          if {$arc ni [dict get $arcs $name]} {
+            incr arc_problems
+            problem "$name has no $arc arc in [file tail $text_file]"
+          } else {
+            incr arc_count
+          }
         }
       }
     }
   }
+  puts "CHECK $corner: [file tail $text_file] has $arc_count clk arcs on the sample and equalized ports, $arc_problems missing"
 }
-puts "CHECK $corner: [file tail $library_file] has $arc_count clk arcs on the sample and equalized ports, $arc_problems missing"
 
 # WRAPPER
 # A design that instantiates the top's cell and nothing else, with ports of
 # the same names.
-read_libraries [list $library_file]
+read_libraries [list $library_file] -max
+read_libraries [list $min_library_file] -min
 set cells [get_lib_cells -quiet */trieste_eq]
-if {[llength $cells] != 1} {
-  give_up "[file tail $library_file] holds [llength $cells] trieste_eq cells"
+set cell_names [lsort [lmap cell $cells { get_full_name $cell }]]
+if {$cell_names ne [list trieste_eq_$corner/trieste_eq trieste_eq_${corner}_min/trieste_eq]} {
+  give_up "the pair holds the cells $cell_names, not those of the $corner corner"
 }
-if {[get_full_name $cells] ne "trieste_eq_$corner/trieste_eq"} {
-  give_up "[file tail $library_file] is [get_full_name $cells], not of the $corner corner"
-}
+set cells [get_lib_cells trieste_eq_$corner/trieste_eq]
 set names {}
 set declarations {}
 set connections {}
@@ -302,7 +301,8 @@ set directions {}
 foreach {group clock direction patterns} $groups {
   dict set directions $group $direction
 }
-set worst 0.0
+set worst_optimism -1e9
+set worst_pessimism 1e9
 set over 0
 set table {}
 set counts {}
@@ -320,26 +320,37 @@ dict for {key value} $model {
     continue
   }
   set difference [expr {$slack - [dict get $flat $key]}]
-  set kind [expr {[dict get $directions $group] eq "input" ? "input" : "output_$side"}]
-  set limit [dict get $limits $kind]
-  puts $report [format "%-18s %-4s %-10s %10.2f %10.2f %8.2f %6.1f" $port $side $group \
+  set limit [expr {$difference > 0 ? $rounding : $pessimism}]
+  puts $report [format "%-18s %-4s %-10s %10.2f %10.2f %8.3f %6.2f" $port $side $group \
     [dict get $flat $key] $slack $difference $limit]
   set row "$group $side"
-  if {![dict exists $table $row] || abs($difference) > abs([lindex [dict get $table $row] 1])} {
-    dict set table $row [list $port $difference $limit]
+  if {![dict exists $table $row]} {
+    dict set table $row [list $port $difference $port $difference]
   }
+  lassign [dict get $table $row] high_port high low_port low
+  if {$difference > $high} {
+    set high_port $port
+    set high $difference
+  }
+  if {$difference < $low} {
+    set low_port $port
+    set low $difference
+  }
+  dict set table $row [list $high_port $high $low_port $low]
   dict incr counts $row
-  set worst [expr {max($worst, abs($difference))}]
+  set worst_optimism [expr {max($worst_optimism, $difference)}]
+  set worst_pessimism [expr {min($worst_pessimism, $difference)}]
   if {abs($difference) > $limit} {
     if {[incr over] <= 10} {
       puts "CHECK $corner: over the limit: $port [dict get {max setup min hold} $side],\
-        model slack [format %.2f $slack] ps, flat [format %.2f [dict get $flat $key]] ps,\
-        limit [format %.1f $limit] ps"
+        model slack [format %.3f $slack] ps, flat [format %.3f [dict get $flat $key]] ps,\
+        limit [format %.2f $limit] ps [expr {$difference > 0 ? "optimistic" : "pessimistic"}]"
     }
   }
 }
 close $report
-puts [format "CHECK %s: %-10s %-5s %6s %-16s %9s %6s" $corner group check ports "worst port" "diff ps" limit]
+puts [format "CHECK %s: %-10s %-5s %6s %-16s %9s %-16s %9s" $corner group check ports "most optimistic" "diff ps" \
+  "most pessimistic" "diff ps"]
 foreach {group clock direction patterns} $groups {
   foreach side {max min} {
     set row "$group $side"
@@ -347,9 +358,10 @@ foreach {group clock direction patterns} $groups {
       problem "no figure of $group [dict get {max setup min hold} $side]"
       continue
     }
-    lassign [dict get $table $row] port difference limit
-    puts [format "CHECK %s: %-10s %-5s %6d %-16s %9.2f %6.1f" $corner $group [dict get {max setup min hold} $side] \
-      [dict get $counts $row] $port $difference $limit]
+    lassign [dict get $table $row] high_port high low_port low
+    puts [format "CHECK %s: %-10s %-5s %6d %-16s %9.3f %-16s %9.3f" $corner $group [dict get {max setup min hold} $side] \
+      [dict get $counts $row] $high_port $high $low_port $low]
   }
 }
-verdict "worst difference [format %.2f $worst] ps, $over over the limit" $over
+verdict "model optimistic by at most [format %.3f $worst_optimism] ps (limit $rounding),\
+  pessimistic by at most [format %.3f [expr {-$worst_pessimism}]] ps (limit $pessimism), $over over a limit" $over

@@ -34,7 +34,119 @@ if { [info exists ::env(VIEWS_MODE)] } {
   set_propagated_clock [all_clocks]
   set corner [lindex $::env(CORNERS) 0]
   read_spef $::env(RESULTS_DIR)/6_final.spef
-  write_timing_model -library_name ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib
+  set liberty $::env(VIEWS_DIR)/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner $liberty
+
+  # CLOCK-TO-OUTPUT ARCS
+  # write_timing_model keeps only the latest clock-to-output and moves the
+  # driver along its own load axis, which leaves out the port wire. Each
+  # clocked output is therefore timed again at the port, for every load of
+  # its axis and the constraints' 10 fF, and the model becomes a pair: this
+  # file with the latest arrivals for max analysis and a min file with the
+  # earliest. The axis is the output's total load, the pin's own wire
+  # capacitance included. The arcs carry no derate, as the model's other
+  # arcs, and the SPEF is read again after each load because a reduced port
+  # net keeps the load it was reduced with.
+  set file [open $liberty]
+  set lines [split [read $file] \n]
+  close $file
+  set loads {10.0}
+  set clocked_outputs {}
+  set pin_capacitance {}
+  set pin ""
+  foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if { [regexp {^\s*bus\(} $line] } {
+      set pin ""
+    }
+    if { [regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> value] && $pin ne "" } {
+      dict set pin_capacitance $pin $value
+    }
+    if { [regexp {^\s*timing_type\s*:\s*(rising|falling)_edge\s*;} $line] } {
+      lappend clocked_outputs $pin
+    }
+    if { [regexp {^\s*index_1\("([^"]+)"\)} $line -> values] && $pin in $clocked_outputs } {
+      foreach value [split $values ,] {
+        lappend loads [expr { double([string trim $value]) }]
+      }
+    }
+  }
+  set clocked_outputs [lsort -unique $clocked_outputs]
+  set loads [lsort -real -unique $loads]
+
+  unset_timing_derate
+  set timed {}
+  foreach load $loads {
+    set_load $load [get_ports $clocked_outputs]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    foreach name $clocked_outputs {
+      set port_pin [sta::find_pin $name]
+      if { $port_pin eq "NULL" || $port_pin eq "" || ![dict exists $pin_capacitance $name] } {
+        utl::error FLW 1011 "The clocked output $name has no pin in the timer or no capacitance in the model."
+      }
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          dict set timed $name $side $load cell_$edge [get_property $port_pin arrival_${side}_$edge]
+          dict set timed $name $side $load ${edge}_transition [get_property $port_pin slew_${side}_$edge]
+        }
+      }
+    }
+  }
+
+  foreach side {max min} {
+    set rewritten {}
+    set group {}
+    set depth 0
+    set pin ""
+    set arcs 0
+    foreach line $lines {
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      if { $side eq "min" && [regexp {^library \(} $line] } {
+        set line "library (${design}_${corner}_min) \{"
+      }
+      if { $depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line] && $pin in $clocked_outputs } {
+        set group [list $line]
+        set depth 1
+        continue
+      }
+      if { $depth == 0 } {
+        lappend rewritten $line
+        continue
+      }
+      lappend group $line
+      incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+      if { $depth > 0 } {
+        continue
+      }
+      if { ![regexp {timing_type\s*:\s*(rising|falling)_edge} [join $group \n]] } {
+        lappend rewritten {*}$group
+        continue
+      }
+      set capacitance [dict get $pin_capacitance $pin]
+      set index [lmap load $loads { format %.5f [expr { $capacitance + $load }] }]
+      set table ""
+      foreach member $group {
+        if { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $member -> table] } {
+          lappend rewritten $member
+        } elseif { [regexp {^(\s*)index_1\(} $member -> lead] && $table ne "" } {
+          lappend rewritten "${lead}index_1(\"[join $index {, }]\");"
+        } elseif { [regexp {^(\s*)values\(} $member -> lead] && $table ne "" } {
+          set values [lmap load $loads { format %.5f [dict get $timed $pin $side $load $table] }]
+          lappend rewritten "${lead}values(\"[join $values ,]\");"
+          set table ""
+        } else {
+          lappend rewritten $member
+        }
+      }
+      incr arcs
+    }
+    set target [expr { $side eq "max" ? $liberty : "[file rootname $liberty]_min.lib" }]
+    set file [open $target w]
+    puts -nonewline $file [join $rewritten \n]
+    close $file
+    utl::info FLW 1012 "[file tail $target]: $arcs clock-to-output arcs of [llength $clocked_outputs] outputs\
+      timed at the port on [llength $loads] loads."
+  }
 
   # ABSTRACT
   if { $corner eq "slow" } {
