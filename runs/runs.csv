@@ -66,3 +66,5 @@ clean_hold,trieste_eq,final,0.0474,,0.0129,0,0,,,,e407a10,make signoff in a clea
 clean_eco,eq_tile,final,0.0215,,0.0121,0,,3509,,,d36ed33,make signoff in a clean clone; ECO with a second read after its reroute and the don't-use list; tile ECO 7 cells and round 1 met every limit; SIGNOFF FAIL on routing (Min_Area M2 8089 and others)/drc/lvs: the extraction after the last reroute rewrote the routed wires; run stopped in the top's global route
 clean_eco2,eq_tile,final,0.0217,0.00,0.0123,0,0,3509,,,1c5245b,make signoff JOBS=8 in a clean clone; ECO reads its reroute again (round 1 met every limit) and sets the don't-use list; extraction in a session of its own; tile layout 73 min; own checks 23 of 23; SIGNOFF PASS (28 checks)
 clean_eco2,trieste_eq,final,0.0730,,0.0078,0,0,,,,1c5245b,"make signoff JOBS=8 in a clean clone; top layout 3 h 17 min (global route 32 min; route stage 2 h 24 min with the ECO: first DRT about 90 min 5286/929/504/51/2/0; ECO 70 cells in one round; reroute from 1143 violations); 0 / 2828 / 2870 hold buffers; clk spread 143.4/98.4 ps; insertion 602.64 ps at SS; SIGNOFF PASS (31 checks)"
+clean_reset,eq_tile,final,0.0217,0.00,0.0123,0,0,3509,,,3bc9034,"make signoff JOBS=8 in a clean clone of 3bc9034 (the crossing mend, top RTL only); tile layout 47 min; the figures of clean_eco2's tile; own checks 23 of 23; SIGNOFF PASS (28 checks)"
+clean_reset,trieste_eq,final,0.0053,,0.0090,0,0,,14325,8.98,3bc9034,"make signoff JOBS=8 in a clean clone of 3bc9034, moved to 383bd61 (bench and documents) before the top's sign-off; top layout 2 h 48 min (global route 22 min; route stage 2 h 12 min: first DRT 5661/861/532/30/1/0; ECO 163 cells in one round, 17 wire splits; reroute from 1947 violations); 0 / 3102 / 3231 hold buffers; clk spread 158.3/94.2 ps; insertion 607.52 ps at SS; sign-off 30 of 31 (record: setup slack +5.3 ps against the recorded +66.0 ps)"
