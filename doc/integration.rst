@@ -11,7 +11,13 @@ AHB-Lite and scan ports sit on the south edge.
 These notes give what the chip and the carrier-recovery block need from the
 layout. Measured figures come from run clean_skew (``make signoff`` from a
 clean checkout of commit 2396cc2), from its routed top and tile and from their
-sign-off. The tile and the top of that run both sign off. The cycle
+sign-off, except where run clean_reset is named. The tile and the top of that
+run both sign off. Run clean_reset (``make signoff`` of commit 3bc9034) built
+the layout of the head's RTL, in which a transfer presented in the first cycle
+after ``hresetn`` rises while ``rst_n`` is low is refused. Its tile has the
+inputs and sign-off figures of clean_skew's, its top signs off with its
+record renewed, and its figures were not read into these notes beyond the
+views and the Liberty check. The cycle
 behaviour of the ports is in the Trieste-EQ interface specification, and the
 reasoning behind the floorplan and the budgets is in the Trieste-EQ
 implementation plan.
@@ -599,7 +605,7 @@ Hand-off
 
 ``make views`` writes the views of both levels into ``build/views/eq_tile/``
 and ``build/views/trieste_eq/``. The views of both levels come from the layouts
-of run clean_skew.
+of run clean_reset.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +676,7 @@ Some points about the views:
 
 The figures in these notes were read from the routed databases and the
 sign-off records, not from the files under ``build/views/``. In run
-clean_skew, ``make views`` found the notch of the top's abstract free on every
+clean_reset, ``make views`` found the notch of the top's abstract free on every
 layer with the 129 output pins on its edges.
 
 In run clean_reset, ``make check-top-liberty`` found the top's slow and fast
