@@ -138,7 +138,8 @@ Closed:
 - CI (`make test` through .ci/run with an empty HOME): 10 of 10 steps pass on clean clones of
   commit 2396cc2 (about 18 minutes, beside the layout run), of 0efe933 (22 minutes, beside
   the release check), of bc11233 and 75952f9 (beside run clean_trim), of 16cc6dd, of 6c5b1f5 and
-  of e407a10 (beside run clean_hold);
+  of e407a10 (beside run clean_hold); 11 of 11 (the macro enable checks added) on clean clones of
+  277d964 (17 minutes, beside run clean_reset) and of 9ceeebe (13 minutes);
 - sign-off of both levels from one clean `make signoff` at one commit (run clean_skew): SIGNOFF
   PASS for the tile and for the top, with scan shift, the four-state simulation and flat timing
   passing; again with the head's flow on run clean_eco2 (commit 1c5245b);
@@ -156,8 +157,8 @@ Closed:
   refused and never acts, from commit 3bc9034 (the fabric's synchronizer of the compute reset
   state has no reset). Bench runs reset_min and reset_compute test this order of resets and an
   access at each `hclk` edge after `rst_n` (tb/README.rst);
-- the hand-off views (`make views`) and the integration notes (doc/integration.rst), on run
-  clean_skew; release 1.0;
+- the hand-off views (`make views`) and the integration notes (doc/integration.rst): release
+  1.0 on run clean_skew, and the head's views on run clean_reset;
 - both levels built from the mended RTL in one clean `make signoff` (run clean_reset, commit
   3bc9034): SIGNOFF PASS for the tile, and for the top once its record was renewed with
   `--record` (the plain run failed the record alone, setup slack +5.3 ps against +66.0 ps);
