@@ -22,7 +22,16 @@ TOP_TILE_GDS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base/6_final.gds
 # overwrites DONT_USE_CELLS, which is why it is given on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# LAYOUT BASE
+# The top is laid out from the RTL of its layout base: the project's rtl/
+# with flow/trieste_eq/layout_base.patch applied, which takes back the RTL
+# changes made since the layout was frozen. The stage MEND makes them on the
+# routed database, and the sign-off proves that database equal to the RTL.
+TOP_LAYOUT_BASE = $(TOP_WORK)/layout_base
+TOP_LAYOUT_PATCH = flow/trieste_eq/layout_base.patch
+
+TOP_ORFS = $(TOP_ORFS_COMMON) TOP_RTL_ROOT=$(abspath $(TOP_LAYOUT_BASE))
+TOP_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/trieste_eq/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) \
   TOP_PLAN_MK=$(abspath $(TOP_PLAN_MK)) \
@@ -60,7 +69,10 @@ top-stamp-always:
 $(TOP_STAMPS)/plan: top-stamp-always
 	$(call top_stamp,$(TOP_TILE_LEF) flow/trieste_eq/plan.tcl,plan)
 
-$(TOP_STAMPS)/synth: top-stamp-always
+$(TOP_STAMPS)/layout_base: top-stamp-always
+	$(call top_stamp,$(sort $(wildcard rtl/*.sv)) $(TOP_LAYOUT_PATCH),layout_base)
+
+$(TOP_STAMPS)/synth: $(TOP_LAYOUT_BASE)/rtl.done top-stamp-always
 	$(call top_stamp,$(TOP_RTL_FILES) $(TOP_SYNTH_FILES) $(TOP_TILE_VIEW_FILES),$(TOP_DONT_USE))
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN_MK) top-stamp-always
@@ -78,6 +90,14 @@ $(TOP_PLAN_MK): $(TOP_STAMPS)/plan
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	ADDITIONAL_LEFS="$(abspath $(TOP_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef" \
 	PLAN_MK=$(abspath $@) openroad -no_splash -exit flow/trieste_eq/plan.tcl
+
+# LAYOUT BASE
+$(TOP_LAYOUT_BASE)/rtl.done: $(TOP_STAMPS)/layout_base
+	rm -rf $(TOP_LAYOUT_BASE)
+	mkdir -p $(TOP_LAYOUT_BASE)/rtl
+	cp rtl/*.sv $(TOP_LAYOUT_BASE)/rtl/
+	patch -s -p1 -d $(TOP_LAYOUT_BASE) < $(TOP_LAYOUT_PATCH)
+	touch $@
 
 # STAGES
 # Every flop outside the synchronizers becomes a scan flop right after
