@@ -330,8 +330,9 @@ reach the active copy, which the datapath uses, only at a commit. A write to
 its data. A second write to ``COMMAND`` before the commit replaces the first.
 
 The compute domain performs each host access in a single cycle, which can be
-any cycle between its address phase and its response. Let a be the cycle in
-which the compute domain performs the ``COMMAND`` write. The request is late
+any cycle between its address phase and its response. A ``COMMAND`` write can
+also be performed up to the second clk edge after its response. Let a be the
+cycle in which the compute domain performs the ``COMMAND`` write. The request is late
 when ``(counter(a) - APPLY) mod 2^32`` lies in 1 to 2^31-1. Otherwise it
 commits in the cycle A at which the counter equals ``APPLY`` (A = a when they
 are equal). A late request commits at once, in cycle a, and sets the sticky
@@ -422,12 +423,13 @@ Capture
 ``ARM`` committed in cycle A clears ``CAP_DONE``, sets ``CAP_BUSY``, and writes
 the next 256 input cycles at or after A+1 in which ``in_valid`` is high into
 rows 0 to 255 of the capture memories. ``CAP_BUSY`` falls, ``CAP_DONE``
-rises and the capture event is raised in the cycle of the 256th such input
-(the cycle whose input it is). ``ARM`` during a capture restarts it at row 0.
-An ``ARM`` committed in the cycle of the 256th input restarts the capture
-before that input is taken. No capture event is then raised, and
-``CAP_DONE`` stays clear. A host read of the capture memories while
-``CAP_BUSY`` is set ends with an ERROR response.
+rises and the capture event is raised in the cycle after the 256th such input,
+in which its row is written. An ``ARM`` committed in that cycle restarts the
+capture with ``CAP_DONE`` clear, and the capture event is still raised.
+``ARM`` during a capture restarts it at row 0. An ``ARM`` committed in the
+cycle of the 256th input restarts the capture before that input is taken. No
+capture event is then raised, and ``CAP_DONE`` stays clear. A host read of the
+capture memories while ``CAP_BUSY`` is set ends with an ERROR response.
 
 A capture memory is enabled only for its own accesses. Memory m is enabled in
 every cycle that writes a captured input into the three memories, and in
