@@ -234,5 +234,155 @@ proc eco_clock_step { action } {
 
 # Hold is repaired to 13 ps: the tile's Liberty view reads its output arcs
 # up to 8 ps later than the tile's own cells and wires do in flat timing.
-eco_run 13 $eco_spef eco_clock_step
+set ::eco_hold_margin 13
+eco_run $::eco_hold_margin $eco_spef eco_clock_step
+
+# MEND
+# The top is laid out from its layout base (flow/top.mk), whose RTL resets
+# the crossing's copy of the compute reset state (u_crossing/
+# u_compute_reset_sync) with hresetn. The RTL does not reset it: its reset
+# input is held high, so each of its stages follows the one before. Here the
+# routed database is made equal to the RTL: every input of the synchronizer's
+# cells that hresetn reaches (through buffers alone) is taken off hresetn and
+# tied high, each by a tie cell of its own beside it, as the flow ties the
+# constants of synthesis; the new cells are legalized with every other cell
+# locked, and the changed nets are routed again in this session. Its two
+# registers take the names that synthesis of the RTL gives them (reset value
+# 0 instead of 1; with the reset input held high the value is never loaded).
+# The sign-off proves the final netlist equal to the RTL and to the RTL's own
+# synthesis.
+proc mend_source { net } {
+  # The port at the head of a chain of buffers that drives net, or "".
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL" } {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc mend_compute_reset_sync { } {
+  set block [ord::get_db_block]
+  set prefix u_crossing/u_compute_reset_sync/
+  lassign $::env(TIEHI_CELL_AND_PORT) tie_cell tie_port
+  set master [[ord::get_db] findMaster $tie_cell]
+  if { $master eq "NULL" } {
+    utl::error FLW 1013 "Mend: no tie cell $tie_cell."
+  }
+  set loads {}
+  foreach inst [$block getInsts] {
+    if { ![string match $prefix* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net ne "NULL" && [mend_source $net] eq "hresetn" } {
+        lappend loads $iterm
+      }
+    }
+  }
+  # The layout base's synchronizer has two such inputs, one for each stage.
+  if { [llength $loads] != 2 } {
+    utl::error FLW 1014 "Mend: [llength $loads] inputs of $prefix* on hresetn, expected 2."
+  }
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [eco_state $inst]
+  }
+  global_route -start_incremental
+  set count 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set name ${prefix}mend_tie_$count
+    incr count
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$tie findITerm $tie_port] connect $net
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    utl::info FLW 1015 "Mend: [$inst getName]/[[$iterm getMTerm] getName] taken off [$old getName] and tied high by $name."
+  }
+  global_connect
+  foreach inst [$block getInsts] {
+    if { [string match ${prefix}mend_tie_* [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] eq "NULL" } {
+          utl::error FLW 1016 "Mend: [$inst getName]/[[$iterm getMTerm] getName] is not connected."
+        }
+      }
+    }
+  }
+
+  # Only the new cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] ne [eco_state $inst] } {
+      utl::error FLW 1017 "Mend: $name moved in the legalization."
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string match "${prefix}*\$_SDFF_PN1_" $name] } {
+      set new [string map {$_SDFF_PN1_ $_SDFF_PN0_} $name]
+      $inst rename $new
+      utl::info FLW 1018 "Mend: register $name renamed $new."
+    }
+  }
+}
+
+# A limit that the mend makes the database miss is repaired as in the ECO,
+# in up to two rounds.
+mend_compute_reset_sync
+eco_extract $eco_spef
+eco_report "Mended, rerouted and extracted"
+report_check_types -max_slew -max_capacitance -violators
+for { set round 1 } { $round <= 2 && [eco_misses] } { incr round } {
+  eco_round $::eco_hold_margin ""
+  eco_extract $eco_spef
+  eco_report "Mend repair round $round, rerouted and extracted"
+}
+if { [eco_misses] } {
+  utl::warn FLW 1019 "Mend: a limit is still missed after the mend; left to sign-off."
+}
 file delete -force $eco_spef
