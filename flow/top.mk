@@ -115,6 +115,22 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish
 	$(TOP_ORFS) do-cts do-route do-finish do-gds
 
+# NETLIST OF THE RTL
+# The RTL's own synthesis, with the layout's settings: the sign-off's
+# files.synth, which the mended database is proved equal to. Scan is added
+# after synthesis, so the netlist has none.
+TOP_RTL_RESULTS = $(TOP_WORK)/results/asap7/trieste_eq/rtl
+TOP_RTL_NETLIST = $(TOP_RTL_RESULTS)/1_2_yosys.v
+TOP_RTL_ORFS = $(TOP_ORFS_COMMON) FLOW_VARIANT=rtl TOP_RTL_ROOT=$(abspath .)
+TOP_OWN_RTL_FILES = $(shell $(TOP_RTL_ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
+
+$(TOP_STAMPS)/rtl_synth: top-stamp-always
+	$(call top_stamp,$(TOP_OWN_RTL_FILES) $(TOP_SYNTH_FILES) $(TOP_TILE_VIEW_FILES),$(TOP_DONT_USE))
+
+$(TOP_RTL_NETLIST): $(TOP_STAMPS)/rtl_synth
+	$(TOP_RTL_ORFS) clean_synth
+	$(TOP_RTL_ORFS) $(abspath $@)
+
 # EXTRACTED TIMING
 # The ECO runs in the detailed route's session (eco_route.tcl). This stage
 # reads the routed top at both corners with the flow's SPEF and reports.
@@ -123,12 +139,14 @@ TOP_TIMING_LOG = $(TOP_WORK)/logs/asap7/trieste_eq/base/6_timing.log
 $(TOP_TIMING_LOG): $(TOP_STAMPS)/timing
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/trieste_eq/final_timing.tcl) RUN_LOG_NAME_STEM=6_timing
 
-.PHONY: top-synth top-place top top-report top-check top-check-floorplan top-synth-netlist top-placed-odb top-image
+.PHONY: top-synth top-rtl-netlist top-place top top-report top-check top-check-floorplan top-synth-netlist top-placed-odb top-image
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-top: $(TOP_TIMING_LOG)
+top: $(TOP_TIMING_LOG) $(TOP_RTL_NETLIST)
+
+top-rtl-netlist: $(TOP_RTL_NETLIST)
 
 # Functional timing by corner, the worst paths and the cell mix of a stage
 TOP_REPORT_STAGE ?= 3_place
