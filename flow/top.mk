@@ -22,16 +22,7 @@ TOP_TILE_GDS ?= $(BUILD_DIR)/eq_tile/results/asap7/eq_tile/base/6_final.gds
 # overwrites DONT_USE_CELLS, which is why it is given on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# LAYOUT BASE
-# The top is laid out from the RTL of its layout base: the project's rtl/
-# with flow/trieste_eq/layout_base.patch applied, which takes back the RTL
-# changes made since the layout was frozen. The stage MEND makes them on the
-# routed database, and the sign-off proves that database equal to the RTL.
-TOP_LAYOUT_BASE = $(TOP_WORK)/layout_base
-TOP_LAYOUT_PATCH = flow/trieste_eq/layout_base.patch
-
-TOP_ORFS = $(TOP_ORFS_COMMON) TOP_RTL_ROOT=$(abspath $(TOP_LAYOUT_BASE))
-TOP_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/trieste_eq/config.mk \
   WORK_HOME=$(abspath $(TOP_WORK)) \
   TOP_PLAN_MK=$(abspath $(TOP_PLAN_MK)) \
@@ -69,10 +60,7 @@ top-stamp-always:
 $(TOP_STAMPS)/plan: top-stamp-always
 	$(call top_stamp,$(TOP_TILE_LEF) flow/trieste_eq/plan.tcl,plan)
 
-$(TOP_STAMPS)/layout_base: top-stamp-always
-	$(call top_stamp,$(sort $(wildcard rtl/*.sv)) $(TOP_LAYOUT_PATCH),layout_base)
-
-$(TOP_STAMPS)/synth: $(TOP_LAYOUT_BASE)/rtl.done top-stamp-always
+$(TOP_STAMPS)/synth: top-stamp-always
 	$(call top_stamp,$(TOP_RTL_FILES) $(TOP_SYNTH_FILES) $(TOP_TILE_VIEW_FILES),$(TOP_DONT_USE))
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN_MK) top-stamp-always
@@ -91,14 +79,6 @@ $(TOP_PLAN_MK): $(TOP_STAMPS)/plan
 	ADDITIONAL_LEFS="$(abspath $(TOP_TILE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef" \
 	PLAN_MK=$(abspath $@) openroad -no_splash -exit flow/trieste_eq/plan.tcl
 
-# LAYOUT BASE
-$(TOP_LAYOUT_BASE)/rtl.done: $(TOP_STAMPS)/layout_base
-	rm -rf $(TOP_LAYOUT_BASE)
-	mkdir -p $(TOP_LAYOUT_BASE)/rtl
-	cp rtl/*.sv $(TOP_LAYOUT_BASE)/rtl/
-	patch -s -p1 -d $(TOP_LAYOUT_BASE) < $(TOP_LAYOUT_PATCH)
-	touch $@
-
 # STAGES
 # Every flop outside the synchronizers becomes a scan flop right after
 # synthesis, so the SDC is read only once the scan flops exist.
@@ -115,22 +95,6 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/finish
 	$(TOP_ORFS) do-cts do-route do-finish do-gds
 
-# NETLIST OF THE RTL
-# The RTL's own synthesis, with the layout's settings: the sign-off's
-# files.synth, which the mended database is proved equal to. Scan is added
-# after synthesis, so the netlist has none.
-TOP_RTL_RESULTS = $(TOP_WORK)/results/asap7/trieste_eq/rtl
-TOP_RTL_NETLIST = $(TOP_RTL_RESULTS)/1_2_yosys.v
-TOP_RTL_ORFS = $(TOP_ORFS_COMMON) FLOW_VARIANT=rtl TOP_RTL_ROOT=$(abspath .)
-TOP_OWN_RTL_FILES = $(shell $(TOP_RTL_ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
-
-$(TOP_STAMPS)/rtl_synth: top-stamp-always
-	$(call top_stamp,$(TOP_OWN_RTL_FILES) $(TOP_SYNTH_FILES) $(TOP_TILE_VIEW_FILES),$(TOP_DONT_USE))
-
-$(TOP_RTL_NETLIST): $(TOP_STAMPS)/rtl_synth
-	$(TOP_RTL_ORFS) clean_synth
-	$(TOP_RTL_ORFS) $(abspath $@)
-
 # EXTRACTED TIMING
 # The ECO runs in the detailed route's session (eco_route.tcl). This stage
 # reads the routed top at both corners with the flow's SPEF and reports.
@@ -139,14 +103,12 @@ TOP_TIMING_LOG = $(TOP_WORK)/logs/asap7/trieste_eq/base/6_timing.log
 $(TOP_TIMING_LOG): $(TOP_STAMPS)/timing
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/trieste_eq/final_timing.tcl) RUN_LOG_NAME_STEM=6_timing
 
-.PHONY: top-synth top-rtl-netlist top-place top top-report top-check top-check-floorplan top-synth-netlist top-placed-odb top-image
+.PHONY: top-synth top-place top top-report top-check top-check-floorplan top-synth-netlist top-placed-odb top-image
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-top: $(TOP_TIMING_LOG) $(TOP_RTL_NETLIST)
-
-top-rtl-netlist: $(TOP_RTL_NETLIST)
+top: $(TOP_TIMING_LOG)
 
 # Functional timing by corner, the worst paths and the cell mix of a stage
 TOP_REPORT_STAGE ?= 3_place

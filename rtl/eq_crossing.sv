@@ -89,11 +89,12 @@ module eq_crossing (
     .q     (acknowledge_sync)
   );
 
-  // Not reset by hresetn: it follows rst_n through either reset, since both clocks run then. A
-  // reset value would report a compute state that nobody saw for two edges after hresetn rises.
-  eq_sync u_compute_reset_sync (
+  // Resets to "running", so an access in the first cycle after hresetn is not refused.
+  eq_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_compute_reset_sync (
     .clk   (hclk),
-    .rst_n (1'b1),
+    .rst_n (hresetn),
     .d     (rst_n),
     .q     (compute_running)
   );

@@ -3,9 +3,7 @@ design = "designs/trieste_eq.json"
 patience = 4
 
 [files]
-# The RTL's own synthesis: the layout is made from the layout base and
-# mended on the routed database (flow/top.mk).
-synth = "build/trieste_eq/results/asap7/trieste_eq/rtl/1_2_yosys.v"
+synth = "build/trieste_eq/results/asap7/trieste_eq/base/1_2_yosys.v"
 odb = "build/trieste_eq/results/asap7/trieste_eq/base/6_final.odb"
 gds = "build/trieste_eq/results/asap7/trieste_eq/base/6_final.gds"
 

@@ -29,10 +29,7 @@ ifneq ($(wildcard $(TOP_JSON)),)
 else
   TOP_RTL := rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))))
 endif
-# TOP_RTL_ROOT holds the rtl/ that is read: flow/top.mk gives the layout
-# base's for the layout and the project's own for the netlist of the RTL.
-TOP_RTL_ROOT ?= $(TOP_ROOT)
-export VERILOG_FILES = $(foreach f,$(filter-out rtl/eq_tile%,$(TOP_RTL)),$(if $(filter rtl/eq_clock_gate.sv,$(f)),$(TOP_ROOT)/flow/asap7/eq_clock_gate.v,$(TOP_RTL_ROOT)/$(f)))
+export VERILOG_FILES = $(addprefix $(TOP_ROOT)/,$(subst rtl/eq_clock_gate.sv,flow/asap7/eq_clock_gate.v,$(filter-out rtl/eq_tile%,$(TOP_RTL))))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TOP_ROOT)/constraints/trieste_eq.sdc
 export TOP_SDC = $(SDC_FILE)
