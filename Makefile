@@ -13,6 +13,7 @@ all: views
 
 include flow/tile.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/checks_own.mk
 include flow/checks_sim.mk
 include flow/checks_flat.mk

@@ -33,10 +33,13 @@ $(VIEWS_STAMPS)/eq_tile: $(TILE_RESULTS)/6_final.gds tile-stamp-always
 # arrival alone would place and route the top again.
 TOP_LATER_FILES += flow/trieste_eq/views.tcl
 
+# The top's views are those of the ECO's database.
+VIEWS_TOP_RESULTS = $(ECO_RESULTS)
+
 VIEWS_TOP_TILE_LIBS = $(TOP_TILE_LIB_SLOW) $(TOP_TILE_VIEWS)/eq_tile_typical.lib $(TOP_TILE_LIB_FAST)
 
-$(VIEWS_STAMPS)/trieste_eq: $(TOP_RESULTS)/6_final.gds top-stamp-always
-	$(call top_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SYNTH_FILES) \
+$(VIEWS_STAMPS)/trieste_eq: $(VIEWS_TOP_RESULTS)/6_final.gds top-stamp-always
+	$(call top_stamp,$(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_RESULTS)/6_final.spef $(TOP_SYNTH_FILES) \
 	  $(VIEWS_TOP_TILE_LIBS) flow/trieste_eq/views.tcl flow/trieste_eq/plan.tcl,views)
 
 # SESSIONS
@@ -71,12 +74,12 @@ $(VIEWS_TILE)/eq_tile_func.sdc $(VIEWS_TILE)/eq_tile_shift.sdc: $(VIEWS_TILE)/eq
 # TOP
 # The top's configuration has no typical corner, so its Liberty list is
 # given here, with the tile's typical view beside the other two.
-VIEWS_TOP_RUN = $(TOP_ORFS) \
+VIEWS_TOP_RUN = $(ECO_ORFS) \
   'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_VIEWS)/eq_tile_typical.lib) $$(TOP_SRAM_LIBS)'
 
-$(addprefix $(VIEWS_TOP)/trieste_eq.,gds v spef): $(VIEWS_TOP)/trieste_eq.%: $(TOP_RESULTS)/6_final.gds
+$(addprefix $(VIEWS_TOP)/trieste_eq.,gds v spef): $(VIEWS_TOP)/trieste_eq.%: $(VIEWS_TOP_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.$* $@
+	cp $(VIEWS_TOP_RESULTS)/6_final.$* $@
 
 # Each corner's Liberty is a pair: the file for max analysis and the _min
 # file for min analysis.
@@ -113,7 +116,7 @@ check-top-liberty: $(CHECK_TOP_LIBERTY_SLOW) $(CHECK_TOP_LIBERTY_FAST) $(CHECK_T
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs=$$libs_slow; else libs=$$libs_fast; fi; \
 	  ( CHECK_STEP=flat CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_TOP_WORK)/$$corner CHECK_LIBERTY="$$libs" \
-	    CHECK_NETLIST=$(TOP_RESULTS)/6_final.v CHECK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    CHECK_NETLIST=$(VIEWS_TOP_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_TOP_RESULTS)/6_final.spef \
 	    timeout $(CHECK_TOP_TIMEOUT) $(STA) -no_init -no_splash -exit scripts/check_top_liberty.tcl \
 	    > $(CHECK_TOP_WORK)/$$corner/flat.log 2>&1; echo $$? > $(CHECK_TOP_WORK)/$$corner/flat.status ) & \
 	done; \

@@ -38,6 +38,11 @@ signoff_early() {
   signoff run "$config" --early "$database" -j "$JOBS" --out "$BUILD_DIR/signoff/$out"
 }
 
+# The bench on the RTL with the crossing reset ECO (flow/eco.mk).
+eco_bench() {
+  make -s eco-source BUILD_DIR="$BUILD_DIR" && signoff_only signoff/trieste_eq_eco.toml lock,design,bench eco_bench
+}
+
 # BENCH
 # The model, bench, coverage, mutants and the macro enable checks run beside
 # the flow, each in its own folder, and report through a file of their own.
@@ -45,6 +50,7 @@ bench_steps() {
   step model_test python3 -m pytest -q model
   step top_bench signoff_only signoff/trieste_eq.toml lock,design,bench,coverage,mutants top_bench
   step tile_bench signoff_only signoff/eq_tile.toml lock,design,bench tile_bench
+  step eco_bench eco_bench
   step enable_checks make enable-checks BUILD_DIR="$BUILD_DIR"
   echo "$passed $failed ${failures[*]}" > "$LOGS/bench_steps.result"
 }
