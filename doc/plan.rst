@@ -160,8 +160,9 @@ tile        88.778 x 67.124           86.6 x 64.8             58.6% at floorplan
 top         431.136 x 259.470         L-shaped                notch 27.3% of die
 ==========  ========================  ======================  ===================
 
-The RTL is frozen at commit ``cf3d14e``. The layout runs since then have
-called for no change to it.
+The RTL is frozen at commit ``cf3d14e``, and the top's layout scripts at
+commit ``1c5245b``. The one change asked for since, the crossing reset
+mend, is carried as an ECO on the frozen top (ECO, below).
 
 Clock tree
 ----------
@@ -575,3 +576,35 @@ After the flow's final report, a stage of its own
 (``flow/trieste_eq/final_timing.tcl``) reads the flow's SPEF at each corner,
 since the final report reads it once, and reports the worst paths; a miss is
 reported there, not repaired.
+
+Crossing reset ECO
+~~~~~~~~~~~~~~~~~~
+
+The frozen top resets the crossing's copy of the compute reset state
+(``u_crossing/u_compute_reset_sync``) with ``hresetn`` to "running", so a
+transfer in the first cycle after ``hresetn`` rises is served while
+``rst_n`` is still low. The mend holds that synchronizer's reset input high,
+so it follows ``rst_n`` through either reset. It is an ECO on the frozen
+top (``flow/eco.mk``, ``make top-eco``):
+
+- ``eco/crossing_reset.patch`` holds the RTL change and the bench rounds that
+  test it. Make applies it to a copy of ``rtl/`` and ``tb/``
+  (``build/eco/source``) with a design description of its own, and
+  synthesizes the copy with the frozen top's settings for the ECO's
+  ``files.synth``.
+- ``eco/crossing_reset.tcl`` works on the frozen top's routed database
+  before fill. Each input of the synchronizer's cells that ``hresetn``
+  reaches through buffers (two NAND2 inputs) is taken off ``hresetn`` and
+  tied high by a tie cell of its own beside it, and the two tie cells are
+  legalized with every other cell locked.
+- A routed database read in a new session is routed again by the detailed
+  router from its guides, every net's wire included. So the ECO detaches
+  every other net's wire, stands its shapes in as obstructions, routes the
+  three changed nets (the ``hresetn`` branch and the two tie nets) and
+  attaches the wires again, each checked against a checksum of its boxes
+  (``FLW-1020``). The flow then fills, extracts, reports and streams the
+  result as its variant ``eco``.
+- ``signoff/trieste_eq_eco.toml`` signs the ECO off with the top's name, so
+  with the same limits, pending list and record. Its ``[frozen]`` table
+  holds the ports, pins, outline, placement and clock tree to the frozen
+  route.
