@@ -168,6 +168,7 @@ proc wire_checksum { boxes } {
 
 set held {}
 set obstructions {}
+set ruled {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire eq "NULL" || [dict exists $rerouted [$net getName]] } {
@@ -176,6 +177,9 @@ foreach net [$block getNets] {
   set boxes [wire_boxes $wire]
   foreach box $boxes {
     lappend obstructions [odb::dbObstruction_create $block {*}$box]
+  }
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    lappend ruled [list [$net getName] [$net getNonDefaultRule] $boxes]
   }
   lappend held [list $net $wire [wire_checksum $boxes]]
   $wire detach
@@ -206,6 +210,54 @@ if { ![design_is_routed] } {
   utl::error FLW 1018 "ECO: the design has unrouted nets."
 }
 utl::info FLW 1021 "ECO: [dict size $rerouted] nets routed, [llength $held] wires held unchanged."
+
+# The router saw the held wires as obstructions, so it kept the new wires
+# at the LEF's spacing from them, and so does the sign-off's routing check.
+# A held net with a non-default rule asks for more on its layers, which is
+# checked here (the gap in x or y, whichever is larger).
+set new_boxes {}
+foreach name [dict keys $rerouted] {
+  foreach box [wire_boxes [[$block findNet $name] getWire]] {
+    lappend new_boxes [list $name {*}$box]
+  }
+}
+set reach [list inf inf -inf -inf]
+foreach new_box $new_boxes {
+  lassign $new_box name layer x1 y1 x2 y2
+  lassign $reach rx1 ry1 rx2 ry2
+  set reach [list [expr { min($rx1, $x1 - 1000) }] [expr { min($ry1, $y1 - 1000) }] \
+    [expr { max($rx2, $x2 + 1000) }] [expr { max($ry2, $y2 + 1000) }]]
+}
+lassign $reach rx1 ry1 rx2 ry2
+set close 0
+foreach entry $ruled {
+  lassign $entry held_name rule boxes
+  foreach box $boxes {
+    lassign $box layer hx1 hy1 hx2 hy2
+    if { $hx2 < $rx1 || $hx1 > $rx2 || $hy2 < $ry1 || $hy1 > $ry2 } {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule eq "NULL" } {
+      continue
+    }
+    set spacing [$layer_rule getSpacing]
+    foreach new_box $new_boxes {
+      lassign $new_box name new_layer x1 y1 x2 y2
+      if { $new_layer ne $layer } {
+        continue
+      }
+      set gap [expr { max(max($hx1, $x1) - min($hx2, $x2), max($hy1, $y1) - min($hy2, $y2)) }]
+      if { $gap < $spacing } {
+        utl::warn FLW 1023 "ECO: $name is $gap nm from $held_name on [$layer getName], whose rule asks for $spacing."
+        incr close
+      }
+    }
+  }
+}
+if { $close > 0 } {
+  utl::error FLW 1024 "ECO: $close new wires closer to a held net than its rule allows."
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb
