@@ -602,8 +602,10 @@ top (``flow/eco.mk``, ``make top-eco``):
   every other net's wire, stands its shapes in as obstructions, routes the
   three changed nets (the ``hresetn`` branch and the two tie nets) and
   attaches the wires again, each checked against a checksum of its boxes
-  (``FLW-1020``). The flow then fills, extracts, reports and streams the
-  result as its variant ``eco``.
+  (``FLW-1020``). The router keeps the new wires at the LEF's spacing from
+  the obstructions, so the ECO checks them against the wider spacing of
+  held nets that have a non-default rule (``FLW-1024``). The flow then
+  fills, extracts, reports and streams the result as its variant ``eco``.
 - ``signoff/trieste_eq_eco.toml`` signs the ECO off with the top's name, so
   with the same limits, pending list and record. Its ``[frozen]`` table
   holds the ports, pins, outline, placement and clock tree to the frozen
