@@ -174,12 +174,21 @@ foreach net [$block getNets] {
   if { $wire eq "NULL" || [dict exists $rerouted [$net getName]] } {
     continue
   }
+  # A net with a non-default rule asks for more than the LEF's spacing on
+  # some layers, so its obstructions are wider there by the difference.
+  set rule [$net getNonDefaultRule]
   set boxes [wire_boxes $wire]
   foreach box $boxes {
-    lappend obstructions [odb::dbObstruction_create $block {*}$box]
+    lassign $box layer x1 y1 x2 y2
+    set extra 0
+    if { $rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL" } {
+      set extra [expr { max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]) }]
+    }
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr { $x1 - $extra }] [expr { $y1 - $extra }] [expr { $x2 + $extra }] [expr { $y2 + $extra }]]
   }
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    lappend ruled [list [$net getName] [$net getNonDefaultRule] $boxes]
+  if { $rule ne "NULL" } {
+    lappend ruled [list [$net getName] $rule $boxes]
   }
   lappend held [list $net $wire [wire_checksum $boxes]]
   $wire detach
@@ -211,10 +220,9 @@ if { ![design_is_routed] } {
 }
 utl::info FLW 1021 "ECO: [dict size $rerouted] nets routed, [llength $held] wires held unchanged."
 
-# The router saw the held wires as obstructions, so it kept the new wires
-# at the LEF's spacing from them, and so does the sign-off's routing check.
-# A held net with a non-default rule asks for more on its layers, which is
-# checked here (the gap in x or y, whichever is larger).
+# The sign-off's routing check holds nets with a non-default rule to the
+# LEF's spacing, so the rule's own spacing to the new wires is checked here
+# (the gap in x or y, whichever is larger).
 set new_boxes {}
 foreach name [dict keys $rerouted] {
   foreach box [wire_boxes [[$block findNet $name] getWire]] {
