@@ -9,15 +9,13 @@ that notch. Samples enter on the west edge, and the clocks, resets,
 AHB-Lite and scan ports sit on the south edge.
 
 These notes give what the chip and the carrier-recovery block need from the
-layout. Measured figures come from run clean_skew (``make signoff`` from a
-clean checkout of commit 2396cc2), from its routed top and tile and from their
-sign-off, except where run clean_reset is named. The tile and the top of that
-run both sign off. Run clean_reset (``make signoff`` of commit 3bc9034) built
-the layout of the head's RTL, in which a transfer presented in the first cycle
-after ``hresetn`` rises while ``rst_n`` is low is refused. Its tile has the
-inputs and sign-off figures of clean_skew's, its top signs off with its
-record renewed, and its figures were not read into these notes beyond the
-views and the Liberty check. The cycle
+layout. Measured figures come from run eco_crossing (``make signoff``), from
+its routed top and tile, from their sign-off and from the views made of
+them. The top of that run is the frozen top of run
+clean_eco2 with the crossing reset ECO. Two tie cells hold high the inputs of
+``u_crossing/u_compute_reset_sync`` that came from ``hresetn``, and three nets
+are routed again. Every other cell, wire and pin, and the clock tree, are
+those of the frozen top. The tile and the top both sign off. The cycle
 behaviour of the ports is in the Trieste-EQ interface specification, and the
 reasoning behind the floorplan and the budgets is in the Trieste-EQ
 implementation plan.
@@ -26,7 +24,7 @@ Outline
 -------
 
 Coordinates are in um from the south-west corner of the die, as read from the
-routed database of run clean_skew.
+routed database of run eco_crossing.
 
 ==========================  ===============================================
 item                        value
@@ -92,7 +90,7 @@ Each pin is a rectangle 0.024 um wide and 0.288 um deep on the routing
 track nearest its place, on M4 along a vertical edge and on M5 along a
 horizontal one. Pins on the notch edges are drawn inside the top's area and
 touch the notch edge. The north and east edges carry no pin. Positions are
-pin centres along the edge, from the routed database of run clean_skew.
+pin centres along the edge, from the routed database of run eco_crossing.
 
 Budgets are the external delay given to the neighbour in the functional mode
 and in shift (the next section gives both sides of each).
@@ -264,8 +262,8 @@ included, with a ``BUFx4_ASAP7_75t_L`` and loads the outputs with 10 fF, so
 the chip's drivers should be no weaker than that buffer and its loads no
 larger than 10 fF.
 
-Slacks are the worst of each group in the sign-off of run clean_skew (setup at
-SS, hold at FF, func mode unless shown).
+Slacks are the worst of each group in the sign-off of run eco_crossing (setup
+at SS, hold at FF, func mode unless shown).
 
 .. list-table::
    :header-rows: 1
@@ -281,48 +279,49 @@ SS, hold at FF, func mode unless shown).
      - 1.0 ns
      - 350 ps
      - 620 ps
-     - +272.5 ps (``in_data[15]``)
-     - +14.6 ps (``in_data[101]``)
+     - +292.6 ps (``in_data[36]``)
+     - +18.3 ps (``in_data[138]``)
    * - ``out_valid``, ``out_data``
      - 1.0 ns
      - 400 ps
      - 570 ps
-     - +263.0 ps (``out_data[57]``)
-     - +26.0 ps (``out_data[110]``)
+     - +217.9 ps (``out_data[51]``)
+     - +31.7 ps (``out_data[125]``)
    * - AHB-Lite inputs
      - 2.5 ns
      - 1,250 ps
      - 1,175 ps
-     - +821.9 ps (``hresetn``)
-     - +17.4 ps (``hwdata[18]``)
+     - +835.2 ps (``hresetn``)
+     - +13.0 ps (``haddr[4]``)
    * - AHB-Lite outputs, ``irq``
      - 2.5 ns
      - 1,250 ps
      - 1,175 ps
-     - +919.0 ps (``hresp``)
-     - +48.6 ps (``hrdata[19]``)
+     - +915.4 ps (``hresp``)
+     - +49.2 ps (``hrdata[20]``)
    * - ``rst_n``
      - 1.0 ns
      - none
      - 1,000 ps to the synchronizer, no hold check
-     - +65.4 ps
+     - +236.9 ps
      -
    * - all ports, shift
      - 10 ns
      - 3,000 ps
      - 6,970 ps (clk), 6,925 ps (hclk)
-     - +6,098.1 ps (``rst_n``)
-     - +14.6 ps (``in_data[101]``)
+     - +6,094.6 ps (``rst_n``)
+     - +13.0 ps (``haddr[4]``)
 
 For the carrier-recovery block this means 400 ps from the ``out_data`` pin to
 the setup of its capture register, with its clock at the top's mean register
 arrival. For setup, a capture clock earlier than that comes out of the
-400 ps and a later one adds to it. The top's side used 307 ps of its 570 ps
-at SS. The remaining 263 ps is the top's margin and is not part of the
-neighbour's budget. On hold, the top keeps ``out_data`` stable until at
-least 8 ps (the hold uncertainty) after the mean arrival, and in run clean_skew
-by 26.0 ps more at FF. Any hold time that the capture register needs beyond
-that must come from the wire and buffers on the carrier-recovery side.
+400 ps and a later one adds to it. In run eco_crossing the top's side used
+352 ps of its 570 ps at SS. The remaining 218 ps is the top's margin and is
+not part of the neighbour's budget. On hold, the top keeps ``out_data``
+stable until at least 8 ps (the hold uncertainty) after the mean arrival,
+and in run eco_crossing by 31.7 ps more at FF. Any hold time that the
+capture register needs beyond that must come from the wire and buffers on
+the carrier-recovery side.
 
 Inside the slice the tile's ports are split the same way (the Trieste-EQ
 implementation plan, section Budgets). The top gets 200 ps and the tile
@@ -344,23 +343,26 @@ The two clocks are asynchronous and the chip need not relate their phases.
 The SDC sets no source latency and drives each clock pin with a
 ``BUFx4_ASAP7_75t_L``, like the other inputs, so time zero is the edge at
 that buffer's input and its delay is the clock's arrival at the pin. A short
-STA session on the routed database of run clean_skew, with its SPEF read at
-each corner, gives:
+STA session on the routed database of run eco_crossing, with its SPEF read at
+each corner, gives the arrival at the root buffer of each register tree:
 
 ==========  ==========================  ==================
 corner      ``clk`` pin, early / late   ``hclk`` pin, late
 ==========  ==========================  ==================
-SS          37.4 / 43.5 ps              6.7 ps
-TT          31.2 / 36.3 ps              5.1 ps
-FF          28.3 / 32.9 ps              4.1 ps
+SS          36.6 / 42.7 ps              6.7 ps
+TT          30.4 / 35.5 ps              5.1 ps
+FF          27.5 / 32.0 ps              4.1 ps
 ==========  ==========================  ==================
 
-The same session reproduces the sign-off's port slacks (for example +263.0 ps
-on ``out_data[57]`` at SS). The register clock latencies below are from the
-sign-off of run clean_skew, taken midway between the early and the late arrival
-(5% OCV) with the extracted parasitics of each corner. They are the same in
-func and shift. The registers inside the tiles are left out, because the
-sign-off times the tiles by their Liberty views.
+The same session finds the sign-off's worst port of each func group in the
+port budget table, with a slack within 1 ps of the sign-off's (for example
++218.1 ps against +217.9 ps on ``out_data[51]`` at SS), because it reads the
+routed SPEF that the views carry and the sign-off extracts the database
+again. The register clock latencies below are from the sign-off of run
+eco_crossing, taken midway between the early and the late arrival (5% OCV)
+with the extracted parasitics of each corner. They are the same in func and
+shift. The registers inside the tiles are left out, because the sign-off
+times the tiles by their Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -372,20 +374,20 @@ sign-off times the tiles by their Liberty views.
      - ``clk``, output registers (129), min / mean / max
      - ``hclk``, mean of 93 registers
    * - SS
-     - 532.1 ps
-     - 498.2 / 517.7 / 536.7 ps
-     - 494.0 / 514.3 / 542.6 ps
-     - 140.8 ps
+     - 524.7 ps
+     - 502.5 / 517.4 / 528.1 ps
+     - 492.9 / 515.6 / 544.0 ps
+     - 140.4 ps
    * - TT
-     - 415.3 ps
-     - 390.6 / 402.0 / 413.6 ps
-     - 385.6 / 402.4 / 424.0 ps
-     - 106.4 ps
+     - 408.7 ps
+     - 391.0 / 400.4 / 407.4 ps
+     - 383.8 / 401.9 / 434.3 ps
+     - 106.0 ps
    * - FF
-     - 347.2 ps
-     - 327.9 / 333.8 / 340.8 ps
-     - 320.4 / 337.4 / 359.8 ps
-     - 86.9 ps
+     - 341.0 ps
+     - 321.4 / 331.3 / 336.0 ps
+     - 320.1 / 335.7 / 371.5 ps
+     - 86.6 ps
 
 The chip's clock driver takes the place of the modelled buffer, so a slower
 edge at the ``clk`` pin moves all the latencies above.
@@ -393,16 +395,17 @@ edge at the ``clk`` pin moves all the latencies above.
 The first column is the arrival that the port budgets count from. The chip
 must clock the blocks on the far side of the sample and output ports at
 that latency, counted from the same edge, or carry the difference in its own
-budget. In run clean_skew the registers behind the ports lie within 38.1 ps
-of the mean at SS on ``clk``, against a limit of 50 ps, so the top passes
-this sign-off item. The earliest of them, ``u_output/g_slice[5].slice_q[3]``
-at 494.0 ps, sets that figure. On ``hclk`` they lie within 7.3 ps (limit
-125 ps). The worst register clock slew is 27.3 ps at TT (limit 60 ps).
+budget. In run eco_crossing the registers behind the ports lie within
+36.0 ps of the mean at SS on ``clk``, against a limit of 50 ps, so the top
+passes this sign-off item. The latest of them,
+``u_sequencer/g_seed_word[1].word_q[23]`` at 560.8 ps, sets that figure. On
+``hclk`` they lie within 7.4 ps (limit 125 ps). The worst register clock
+slew is 50.2 ps at TT (limit 60 ps).
 
 Note that the SDC names the register nearest the mean as the reference of
-each port delay, and that register differs by corner (at SS
-``g_feeder[0].u_feeder/window_y[0]``, at TT
-``g_feeder[0].u_feeder/window_x[9]``, at FF ``u_regs/pending_hold[3]``).
+each port delay, and that register differs by corner (in run eco_crossing
+at SS ``u_regs/pending_mu[1]``, at TT ``g_feeder[0].u_feeder/window_y[7]``,
+at FF ``u_regs/armed_apply[27]``).
 A chip SDC that takes these constraints over must keep the reference or
 replace it by the latencies above.
 
@@ -467,7 +470,7 @@ inside the tiles. Scan flops have a QN output, so some chains invert. The
 ten synchronizer flops (two each for the reset, the request, the
 acknowledge, the compute reset state and the interrupt) are not scanned.
 
-The chains below were shifted through the routed netlist of run clean_skew
+The chains below were shifted through the routed netlist of run eco_crossing
 (21 of 21 pass).
 
 .. list-table::
@@ -509,7 +512,7 @@ The supply is 0.7 V on VDD and VSS. The top's rows have M1 and M2 rails, M5
 straps at a 5.4 um pitch run over the top's rows and the SRAMs, and the tiles
 bring their M5 straps. Over these lies a mesh on M8 (horizontal) and M9
 (vertical) that covers the die but the notch. Signals route on M2 to M7, so
-M8 and M9 carry the mesh alone. In the routed database of run clean_skew:
+M8 and M9 carry the mesh alone. In the routed database of run eco_crossing:
 
 =========================  ================================================
 item                       value
@@ -546,7 +549,7 @@ modelled pad               16 um, fed through the M9 straps under it
 sign-off source points     1,008 on VDD and 1,008 on VSS, 2 um apart
 =========================  ================================================
 
-The sign-off of run clean_skew solved the grid with ideal supplies at those
+The sign-off of run eco_crossing solved the grid with ideal supplies at those
 points, so its drop holds only if the chip's bumps land on these sites.
 
 .. list-table::
@@ -557,46 +560,47 @@ points, so its drop holds only if the chip's bumps land on these sites.
      - value
      - source
    * - power at TT on the bench's workload, clk 1 ns, hclk 2.5 ns
-     - 164.3 mW
-     - run clean_skew, sign-off
+     - 164.5 mW
+     - run eco_crossing, sign-off
    * - of which the eight tiles
-     - 123.2 mW (15.39 mW each)
-     - tile sign-off, run clean_skew
+     - 123.1 mW (15.39 mW each)
+     - tile sign-off, run eco_crossing
    * - of which the five SRAMs (estimate)
      - 30.1 mW
-     - run clean_skew, sign-off
+     - run eco_crossing, sign-off
    * - of which the top's cells
-     - 11.0 mW
-     - run clean_skew, sign-off
+     - 11.2 mW
+     - run eco_crossing, sign-off
    * - mean supply current
-     - 235 mA (164.3 mW at 0.7 V)
+     - 235 mA (164.5 mW at 0.7 V)
      - derived
    * - mean current of one site
      - 4.2 mA (235 mA over the 56 sites of a rail)
      - derived
    * - largest current in one grid segment
-     - 2.05 mA on VDD, 1.54 mA on VSS
-     - run clean_skew, sign-off
+     - 2.06 mA on VDD, 1.55 mA on VSS
+     - run eco_crossing, sign-off
    * - static drop, top grid (limit 2.6%)
-     - 1.864% on VDD (13.0 mV), 1.645% on VSS (11.5 mV)
-     - run clean_skew, sign-off
+     - 1.868% on VDD (13.1 mV), 1.649% on VSS (11.5 mV)
+     - run eco_crossing, sign-off
    * - static drop, tile (limit 0.4%)
      - 0.106%
-     - tile sign-off, run clean_skew
+     - tile sign-off, run eco_crossing
    * - sum of both levels (limit 3%)
-     - 1.970%
-     - run clean_skew, own checks
+     - 1.974%
+     - run eco_crossing, both sign-offs
 
-The worst drop lies at the coefficient SRAMs, at (197.1, 14.1) on VDD and
-(178.6, 13.7) on VSS. The current of each site, a peak current and any
-dynamic drop are not available, because the sign-off analysis is static.
+In run eco_crossing the worst drop lies at the coefficient SRAMs, at
+(197.1, 14.1) on VDD and (178.6, 13.7) on VSS. The current of each site, a
+peak current and any dynamic drop are not available, because the sign-off
+analysis is static.
 
 The slice takes 3% of the supply (21 mV) between the bump sites and the
 cells, split in ``signoff/trieste_eq.limits.toml`` and
 ``signoff/eq_tile.limits.toml`` as 2.6% for the top grid and 0.4% for a
 tile. Whatever the chip loses ahead of the bump sites comes on top of that.
 No chip-level total is set in this project, so the share left to the chip
-cannot be given here. The measured sum leaves 1.030% of the slice's 3%
+cannot be given here. The measured sum leaves 1.026% of the slice's 3%
 unused, but the chip should plan with the limits, because the SRAM power
 under the measured drop is an estimate.
 
@@ -605,7 +609,7 @@ Hand-off
 
 ``make views`` writes the views of both levels into ``build/views/eq_tile/``
 and ``build/views/trieste_eq/``. The views of both levels come from the layouts
-of run clean_reset.
+of run eco_crossing, the top's from the database with the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -676,14 +680,14 @@ Some points about the views:
 
 The figures in these notes were read from the routed databases and the
 sign-off records, not from the files under ``build/views/``. In run
-clean_reset, ``make views`` found the notch of the top's abstract free on every
-layer with the 129 output pins on its edges.
+eco_crossing, ``make views`` found the notch of the top's abstract free on
+every layer with the 129 output pins on its edges.
 
-In run clean_reset, ``make check-top-liberty`` found the top's slow and fast
+In run eco_crossing, ``make check-top-liberty`` found the top's slow and fast
 Liberty pairs equal to flat timing at every port, within 0.001 ps for setup
 and hold at 10 fF. At 30 fF, between axis loads, the interpolated slow
-tables came within 0.77 ps of flat timing on the optimistic side and
-0.81 ps on the pessimistic side. A chip that loads the outputs with other
+tables came within 0.85 ps of flat timing on the optimistic side and
+0.77 ps on the pessimistic side. A chip that loads the outputs with other
 than an axis load should keep 1 ps of margin at the outputs or time them on
 the netlist and SPEF.
 
@@ -702,13 +706,13 @@ Other figures carry these limits:
 
 - The activity comes from a simulation without cell delays, so glitch power
   is left out.
-- DRC ran on 229 of the die's 1,144 windows. LVS traced the metal to the
-  cells' pins, since the kit has no LVS deck, and did not look inside the
-  tiles.
-- Flat timing of both routed levels passes FF func hold by +9.0 ps in run
-  clean_skew, as the sign-off does with the tiles timed by their views. Its
-  worst hold path across a tile's boundary, from ``g_tile[1]`` into
-  ``u_sequencer/read_q[4]``, has +17.3 ps.
+- In run eco_crossing, DRC ran on 229 of the die's 1,144 windows. LVS
+  traced the metal to the cells' pins, since the kit has no LVS deck, and
+  did not look inside the tiles.
+- Flat timing of both routed levels passes FF func hold by +7.8 ps in run
+  eco_crossing, as the sign-off does with the tiles timed by their views. Its
+  worst hold path across a tile's boundary, from
+  ``g_feeder[3].u_feeder/window_x[31]`` into ``g_tile[6]``, has +17.0 ps.
 - The top's Liberty views time the input arcs at an ideal input edge and set
   no ``max_transition`` on the inputs. A chip that drives these ports with a
   slow edge must allow for the input buffers' extra delay itself, or time

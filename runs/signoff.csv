@@ -15,16 +15,16 @@ eq_tile,timed_endpoints,8886
 eq_tile,wire_length_um,105059
 trieste_eq,bench_cycles,4000
 trieste_eq,bench_symbols_per_kcycle,8000
-trieste_eq,cell_area_um2,1894.63
+trieste_eq,cell_area_um2,1875.21
 trieste_eq,core_area_um2,110380
 trieste_eq,die_area_um2,111867
 trieste_eq,excepted_endpoints,336
 trieste_eq,exceptions,18
-trieste_eq,hold_slack_ns,0.009016
+trieste_eq,hold_slack_ns,0.007844
 trieste_eq,max_delays_ns,1
 trieste_eq,period_ns,1
-trieste_eq,power_mw,164.215
-trieste_eq,setup_slack_ns,0.005289
+trieste_eq,power_mw,164.485
+trieste_eq,setup_slack_ns,0.07298
 trieste_eq,synth_cells,7506
 trieste_eq,timed_endpoints,12342
-trieste_eq,wire_length_um,378691
+trieste_eq,wire_length_um,381365
