@@ -68,3 +68,5 @@ clean_eco2,eq_tile,final,0.0217,0.00,0.0123,0,0,3509,,,1c5245b,make signoff JOBS
 clean_eco2,trieste_eq,final,0.0730,,0.0078,0,0,,,,1c5245b,"make signoff JOBS=8 in a clean clone; top layout 3 h 17 min (global route 32 min; route stage 2 h 24 min with the ECO: first DRT about 90 min 5286/929/504/51/2/0; ECO 70 cells in one round; reroute from 1143 violations); 0 / 2828 / 2870 hold buffers; clk spread 143.4/98.4 ps; insertion 602.64 ps at SS; SIGNOFF PASS (31 checks)"
 clean_reset,eq_tile,final,0.0217,0.00,0.0123,0,0,3509,,,3bc9034,"make signoff JOBS=8 in a clean clone of 3bc9034 (the crossing mend, top RTL only); tile layout 47 min; the figures of clean_eco2's tile; own checks 23 of 23; SIGNOFF PASS (28 checks)"
 clean_reset,trieste_eq,final,0.0053,,0.0090,0,0,,14325,8.98,3bc9034,"make signoff JOBS=8 in a clean clone of 3bc9034, moved to 383bd61 (bench and documents) before the top's sign-off; top layout 2 h 48 min (global route 22 min; route stage 2 h 12 min: first DRT 5661/861/532/30/1/0; ECO 163 cells in one round, 17 wire splits; reroute from 1947 violations); 0 / 3102 / 3231 hold buffers; clk spread 158.3/94.2 ps; insertion 607.52 ps at SS; sign-off 30 of 31 (record: setup slack +5.3 ps against the recorded +66.0 ps)"
+eco_crossing,eq_tile,final,0.0217,0.00,0.0123,0,0,3509,26344,0.19,7a35dfe,"the tile build of run clean_reset, whose stages make found up to date in make signoff JOBS=8 of 7a35dfe; own checks 23 of 23; SIGNOFF PASS (28 checks)"
+eco_crossing,trieste_eq,final,0.0730,,0.0078,0,0,1875.21,13958,9.31,7a35dfe,"make top of d70ec10 (frozen top, 2 h 40 min on 14 threads; routed database identical to clean_eco2's), make top-eco of 70a2659 (crossing reset ECO: 2 tie cells, 3 nets, every other wire held; 5.5 min), make signoff JOBS=8 of 7a35dfe with both up to date; frozen top SIGNOFF PASS (31); top with the ECO SIGNOFF PASS (31 with [frozen]); clk spread 143.40/98.41 ps, insertion 602.64 ps, 2,870 hold buffers"
