@@ -22,14 +22,14 @@ every later run has rebuilt the same DEF).
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) delivers the frozen RTL of both levels
-(commit cf3d14e), the crossing reset ECO of the top (`eco/`), the specification, the
-reference model and its vectors, the self-checking testbench, the constraints, the flow
-that rebuilds both levels and the ECO from a clean checkout, the hand-off views
-(`make views`) and the integration notes (doc/integration.rst). It carries the crossing
-reset mend: a transfer presented in the first cycle after `hresetn` rises while `rst_n` is
-still low is refused and never acts. Release 1.0 (tag `v1.0`, run clean_skew) predates the
-mend.
+Release 1.1 is the head of main that carries this README, signed off at commit 7a35dfe. It
+delivers the frozen RTL of both levels (commit cf3d14e), the crossing reset ECO of the top
+(`eco/`), the specification, the reference model and its vectors, the self-checking
+testbench, the constraints, the flow that rebuilds both levels and the ECO from a clean
+checkout, the hand-off views (`make views`) and the integration notes (doc/integration.rst).
+It carries the crossing reset mend: a transfer presented in the first cycle after `hresetn`
+rises while `rst_n` is still low is refused and never acts. Release 1.0 (commit f4106b3, run
+clean_skew) predates the mend.
 
 The hand-off comes from run eco_crossing (runs/eco_crossing.rst, console log
 runs/eco_crossing_log.txt). `make top` of commit d70ec10 rebuilt the frozen top in a clone
