@@ -103,7 +103,8 @@ Closed:
   which the frozen RTL fails (runs/eco_crossing_trial.txt), and `eco/crossing_reset.tcl`
   makes the change on the frozen top's routed database;
 - CI (`make test` through .ci/run with an empty HOME): 12 of 12 steps pass on clean clones of
-  commit 44cd1e8 (34 minutes, beside the layout) and of 7a35dfe, the commit of the sign-off;
+  commit 44cd1e8 (34 minutes, beside the layout), of 7a35dfe, the commit of the sign-off, and
+  of ef8e0a0 (15 minutes), after which only the README changed;
 - sign-off of both levels from one `make signoff` at one commit: run eco_crossing gives SIGNOFF
   PASS for the tile, the frozen top and the top with the ECO, with scan shift, the four-state
   simulation, the macro enable checks and flat timing passing;
